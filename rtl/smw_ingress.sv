@@ -145,6 +145,7 @@ module smw_ingress #(
   logic [LEVELS-1:0][ADDR_W-1:0] load_next;
   logic [LEVELS-1:0][31:0]       load_stride;
   logic [LEVELS-1:0][15:0]       load_reload;
+  logic [LEVELS-1:0]             load_last;
 
   assign load_addr = c0_data[47:8];
   assign load_line_hi = load_addr[ADDR_W-1:6] + LINE_W'(load_addr[5] & (load_addr[4:0] != 5'd0));
@@ -152,6 +153,7 @@ module smw_ingress #(
   for (genvar k = 0; k < LEVELS; k++) begin : g_level
     assign load_stride[k] = c0_data[48 + 32 * k +: 32];
     assign load_reload[k] = c0_data[176 + 16 * k +: 16] - 16'd1;
+    assign load_last[k] = c0_data[176 + 16 * k +: 16] == 16'd1;
     assign load_next[k] = load_addr + {{(ADDR_W-32){load_stride[k][31]}}, load_stride[k]};
   end
 
@@ -173,6 +175,7 @@ module smw_ingress #(
       .load_next   (load_next),
       .load_stride (load_stride),
       .load_reload (load_reload),
+      .load_last   (load_last),
       .step        (c0_vector_q[s]),
       .valid       (it_valid[s]),
       .addr        (it_addr[s]),

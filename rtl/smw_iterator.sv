@@ -13,6 +13,7 @@ module smw_iterator #(
   input  logic [3:0][ADDR_W-1:0] load_next,    // base plus each stride
   input  logic [3:0][31:0]       load_stride,
   input  logic [3:0][15:0]       load_reload,  // count minus one
+  input  logic [3:0]             load_last,    // count of one
 
   // STEP
   input  logic                   step,
@@ -105,8 +106,8 @@ module smw_iterator #(
       reload_d = load_reload;
       remain_d = load_reload;
       for (int k = 0; k < LEVELS; k++) begin
-        last_d[k] = load_reload[k] == 16'd0;
-        reload_zero_d[k] = load_reload[k] == 16'd0;
+        last_d[k] = load_last[k];
+        reload_zero_d[k] = load_last[k];
       end
       valid_d = 1'b1;
     end else if (step) begin

@@ -76,7 +76,7 @@ module smw_merge #(
   logic [NUM_STREAMS-1:0] flush_busy_q;
   logic [NUM_STREAMS-1:0][15:0] flush_tag_q;
   logic [NUM_STREAMS-1:0][LCNT_W-1:0] flush_target_q;
-  logic [NUM_STREAMS-1:0] hold_req_q;
+  logic [NUM_STREAMS-1:0] hold_pick_q;
   logic [NUM_STREAMS-1:0] hold_ack_q;
 
   // STRADDLE
@@ -131,24 +131,14 @@ module smw_merge #(
   end
 
   // HOLD CLOSE PICK
+  // The pick is made a cycle ahead from the request and the next queue count,
+  // so that hold_act comes straight from flops into the vector decision.
   logic cq_room;
-  logic [NUM_STREAMS-1:0] hold_pending;
   logic [NUM_STREAMS-1:0] hold_pick;
   logic hold_act;
 
   assign cq_room = cq_count_q <= (CQ_W + 1)'(CQ_DEPTH - WINDOW);
-  assign hold_pending = hold_req_q & ~hold_ack_q;
-
-  always_comb begin
-    hold_pick = '0;
-    for (int s = NUM_STREAMS - 1; s >= 0; s--) begin
-      if (hold_pending[s] && cq_room) begin
-        hold_pick = '0;
-        hold_pick[s] = 1'b1;
-      end
-    end
-  end
-
+  assign hold_pick = hold_pick_q;
   assign hold_act = |hold_pick;
 
   // DECISION
@@ -333,7 +323,7 @@ module smw_merge #(
   logic [NUM_STREAMS-1:0][LCNT_W-1:0] closed_d;
   logic [NUM_STREAMS-1:0][LCNT_W-1:0] retired_d;
   logic [NUM_STREAMS-1:0] flush_busy_d;
-  logic [NUM_STREAMS-1:0] hold_req_d;
+  logic [NUM_STREAMS-1:0] hold_pick_d;
   logic [NUM_STREAMS-1:0] hold_ack_d;
   logic [NUM_STREAMS-1:0][15:0] flush_tag_d;
   logic [NUM_STREAMS-1:0][LCNT_W-1:0] flush_target_d;
@@ -369,8 +359,8 @@ module smw_merge #(
     closed_d = closed_q;
     retired_d = retired_q;
     flush_busy_d = flush_busy_q;
-    hold_req_d = hold_close_req;
     hold_ack_d = hold_pick;
+    hold_pick_d = '0;
     half_d = half_q;
     head_valid_d = head_valid_next;
     fresh_d = fresh_next;
@@ -390,7 +380,7 @@ module smw_merge #(
       closed_d = '0;
       retired_d = '0;
       flush_busy_d = '0;
-      hold_req_d = '0;
+      hold_pick_d = '0;
       hold_ack_d = '0;
       half_d = 1'b0;
       head_valid_d = 1'b0;
@@ -459,6 +449,13 @@ module smw_merge #(
       end
 
       wr_valid_d = act_vec;
+
+      for (int s = NUM_STREAMS - 1; s >= 0; s--) begin
+        if (hold_close_req[s] && !hold_pick_q[s] && cq_count_d <= (CQ_W + 1)'(CQ_DEPTH - WINDOW)) begin
+          hold_pick_d = '0;
+          hold_pick_d[s] = 1'b1;
+        end
+      end
     end
   end
 
@@ -515,12 +512,12 @@ module smw_merge #(
   logic [STATE_W-1:0] state_d;
   logic [STATE_W-1:0] state_q;
 
-  assign state_d = {win_valid_d, win_ptr_d, merged_d, closed_d, retired_d, flush_busy_d, hold_req_d, hold_ack_d,
+  assign state_d = {win_valid_d, win_ptr_d, merged_d, closed_d, retired_d, flush_busy_d, hold_pick_d, hold_ack_d,
                     flush_tag_d, flush_target_d, half_d, high_line_d, head_valid_d, head_idx_next, fresh_d,
                     pool_rd_d, pool_wr_d, pool_count_d, cq_mem_next, cq_rd_d, cq_wr_d, cq_count_d,
                     ret_q_valid_d, ret_q_idx_d, ret_q_sid_d, ret_q_resp_d, fevt_valid_d, fevt_data_d,
                     wr_valid_d, wr_idx_d, wr_offset_d, wr_half_d, wr_alloc_d, wr_line_d, wr_sid_d, wr_be_d};
-  assign {win_valid_q, win_ptr_q, merged_q, closed_q, retired_q, flush_busy_q, hold_req_q, hold_ack_q,
+  assign {win_valid_q, win_ptr_q, merged_q, closed_q, retired_q, flush_busy_q, hold_pick_q, hold_ack_q,
           flush_tag_q, flush_target_q, half_q, high_line_q, head_valid_q, head_idx_q, fresh_q,
           pool_rd_q, pool_wr_q, pool_count_q, cq_mem_q, cq_rd_q, cq_wr_q, cq_count_q,
           ret_q_valid, ret_q_idx, ret_q_sid, ret_q_resp, fevt_valid_q, fevt_data_q,
@@ -545,8 +542,11 @@ module smw_merge #(
       if (act_vec) begin
         data_q <= vec_data[g*SLICE +: SLICE];
       end
+      // Every retire writes the entry at the write pointer, bypassed or not, to keep
+      // the window compare out of this enable. A bypass leaves the pool empty, so
+      // the entry it writes is never read.
       for (int e = 0; e < FL_SLICE; e++) begin
-        if (pool_push && pool_wr_q == IDX_W'(g * FL_SLICE + e)) begin
+        if (ret_take && pool_wr_q == IDX_W'(g * FL_SLICE + e)) begin
           pool_q[e] <= ret_q_idx;
         end
       end
