@@ -8,5 +8,6 @@ Every run below was made with the flow at 8 threads. Timing is at the slow corne
 | r02 | b56983e RTL, flow scripts of that hour | detailed placement | -56.2 | -28.1 | +46.2 | +12.3 | not routed | | 75,990 | 11,607 | r03_first_placement.rst |
 | r03 | b56983e RTL, flow c98dec5 | detailed placement | -147.8 | -34.0 | +95.0 | +9.9 | 0 (trial global route) | | 75,895 | 11,591 | r03_first_placement.rst |
 | r04 | a4f787c | detailed placement (6 threads) | -71.1 | -31.1 | not read | not read | not routed | | 75,706 (synthesis) | | r03_first_placement.rst |
+| r05 | 3d7e0e2 RTL, flow c98dec5 | detailed placement | -41.7 | -0.12 | +42.0 | -13.4 (ideal clocks, before the tree) | not routed | | 75,683 (synthesis), 81,240 placed | 11,708 | r05_merge_pick.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
