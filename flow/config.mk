@@ -43,14 +43,11 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
-
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+# CLOCK TREE AND FINISH
+# Settings that only the tree and later stages read, kept apart so that a
+# change to them does not rerun synthesis and placement.
+include $(FLOW_DIR)/late.mk
