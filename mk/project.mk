@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = build/signoff_runs
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: bench mutants coverage fourstate model early checks ci signoff own_checks
+.PHONY: bench mutants coverage fourstate model early checks ci signoff own_checks own_bad_inputs
 
 bench:
 	signoff run signoff/smw.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -34,3 +34,95 @@ checks: $(PLACED_DB)
 	! python3 scripts/check_scan.py --netlist tests/cases/scan_crossed_chain.v > build/check_scan_bad.log 2>&1
 
 ci: bench mutants fourstate place early checks
+
+# FULL SIGN-OFF
+# The own checks run even when signoff fails, and the target then fails with
+# signoff's status (OPEN exits 0). The status goes through a file so that the
+# signoff run never shares a line with $(MAKE), which make -n would execute.
+SIGNOFF_STATUS = $(SIGNOFF_OUT)/full.status
+
+signoff: final
+	signoff run signoff/smw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory own_checks
+	exit $$(cat $(SIGNOFF_STATUS))
+
+# OWN CHECKS ON THE FINAL DATABASE
+# Each runs through open_item.sh, which lets a failure pass only while
+# signoff/pending lists its key. They are independent, so make -j can run
+# them side by side, at four threads each.
+FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_SPEF = $(RESULTS)/6_final.spef
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/smw/base
+OPEN_ITEM = scripts/open_item.sh
+OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+OWN_CHECKS = own_vt_share own_hold_buffers own_scan own_floorplan own_clock_slew own_shift_ir own_scan_shift \
+  own_clock_tree
+
+.PHONY: $(OWN_CHECKS)
+
+own_checks: $(OWN_CHECKS) own_bad_inputs
+
+own_vt_share:
+	$(OPEN_ITEM) vt_share python3 scripts/check_vt_share.py $(FINAL_NETLIST)
+
+own_hold_buffers:
+	$(OPEN_ITEM) hold_buffers python3 scripts/check_hold_buffers.py $(FINAL_NETLIST) --logs $(FLOW_LOGS)
+
+own_scan:
+	$(OPEN_ITEM) scan python3 scripts/check_scan.py --odb $(FINAL_DB)
+
+own_floorplan:
+	$(OPEN_ITEM) floorplan $(OPENROAD) -db $(FINAL_DB) scripts/check_floorplan.tcl
+
+own_clock_slew:
+	$(OPEN_ITEM) clock_slew env RESULTS_DIR=$(abspath $(RESULTS)) ODB=$(abspath $(FINAL_DB)) \
+	  SPEF=$(abspath $(FINAL_SPEF)) $(OPENROAD) scripts/check_clock_slew.tcl
+
+own_shift_ir:
+	$(OPEN_ITEM) shift_ir env RESULTS_DIR=$(abspath $(RESULTS)) SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)/full) \
+	  BUMP_SOURCES=signoff/smw_power_sources.toml $(OPENROAD) scripts/shift_power_ir.tcl
+
+own_scan_shift:
+	$(OPEN_ITEM) scan_shift python3 tests/scan_shift/run.py --netlist $(FINAL_NETLIST) --build build/scan/shift_final
+
+own_clock_tree:
+	$(OPEN_ITEM) clock_tree env ODB=$(abspath $(FINAL_DB)) SPEF=$(abspath $(FINAL_SPEF)) \
+	  $(OPENROAD) scripts/clock_report.tcl
+
+# BAD INPUTS
+# Every own check must fail on its bad input, and for the reason that the
+# input was made for, so that a missing file does not count. The floorplan
+# check has no committed bad input and takes the flow's floorplan from before
+# macro placement, which has neither the keep-out nor the chains. The shift
+# simulation takes the crossed-chain case with the clock and reset pins that
+# its testbench drives added to the ports.
+BAD_LOGS = build/own_bad_inputs
+
+own_bad_inputs:
+	@mkdir -p $(BAD_LOGS)
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(BAD_LOGS)/vt_share.log 2>&1 \
+	  && grep -q 'FAIL, SLVT' $(BAD_LOGS)/vt_share.log
+	! python3 scripts/check_hold_buffers.py tests/cases/hold_buffers_over.v --logs tests/cases/hold_repair.txt \
+	  > $(BAD_LOGS)/hold_buffers_over.log 2>&1 && grep -q 'FAIL, 2 hold buffers' $(BAD_LOGS)/hold_buffers_over.log
+	! python3 scripts/check_hold_buffers.py tests/cases/hold_buffers_renamed.v --logs tests/cases/hold_repair.txt \
+	  > $(BAD_LOGS)/hold_buffers_renamed.log 2>&1 && grep -q 'naming has changed' $(BAD_LOGS)/hold_buffers_renamed.log
+	! python3 scripts/check_scan.py --netlist tests/cases/scan_crossed_chain.v > $(BAD_LOGS)/scan.log 2>&1 \
+	  && grep -q 'chain_5_stray is in group 2' $(BAD_LOGS)/scan.log
+	! $(OPENROAD) -db $(RESULTS)/2_1_floorplan.odb scripts/check_floorplan.tcl > $(BAD_LOGS)/floorplan.log 2>&1 \
+	  && grep -q 'no placement blockage covers the keep-out' $(BAD_LOGS)/floorplan.log
+	! env MODES=func CORNERS=slow EXTRA_SDC=$(abspath tests/cases/clock_slew_tight.sdc) RESULTS_DIR=$(abspath $(RESULTS)) \
+	  OUT_DIR=$(abspath $(BAD_LOGS))/clock_slew $(OPENROAD) scripts/check_clock_slew.tcl > $(BAD_LOGS)/clock_slew.log 2>&1 \
+	  && grep -q 'clock tree pins over the limit' $(BAD_LOGS)/clock_slew.log
+	! env BUMP_SOURCES=tests/cases/ir_single_bump.toml RESULTS_DIR=$(abspath $(RESULTS)) \
+	  SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)/full) OUT_DIR=$(abspath $(BAD_LOGS))/shift_ir \
+	  $(OPENROAD) scripts/shift_power_ir.tcl > $(BAD_LOGS)/shift_ir.log 2>&1 \
+	  && grep -q 'a rail drops more than its limit' $(BAD_LOGS)/shift_ir.log
+	sed -e 's/^module scan_case (core_clk,/& fabric_clk, core_rst_n, fabric_rst_n,/' \
+	  -e 's/^  input core_clk;/&\n  input fabric_clk;\n  input core_rst_n;\n  input fabric_rst_n;/' \
+	  tests/cases/scan_crossed_chain.v > $(BAD_LOGS)/scan_shift_case.v
+	! python3 tests/scan_shift/run.py --netlist $(BAD_LOGS)/scan_shift_case.v --top scan_case \
+	  --build $(BAD_LOGS)/scan_shift > $(BAD_LOGS)/scan_shift.log 2>&1 && grep -q 'mismatch: chain 5' $(BAD_LOGS)/scan_shift.log
+	! env CORNER=slow EXTRA_SDC=$(abspath tests/cases/clock_report_slow_gate.sdc) ODB=$(abspath $(FINAL_DB)) \
+	  SPEF=$(abspath $(FINAL_SPEF)) $(OPENROAD) scripts/clock_report.tcl > $(BAD_LOGS)/clock_tree.log 2>&1 \
+	  && grep -q 'core_clk group means spread over' $(BAD_LOGS)/clock_tree.log
