@@ -232,6 +232,15 @@ Functional clock gates (``smw_clock_gate`` on ICGx1) sit below the group gates. 
 
 Wide data registers are split into four slices by bit position, one slice for each group. Small control registers take one group chosen per module. The groups must hold within 4% of each other in scan flops on the synthesized netlist, for every ``NUM_STREAMS`` from 3 to 6.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the flow's tree step with two hooks of our own. Before the tree is built, the four group gates of each pin are placed side by side at the centroid of the registers that they clock, so the four group trees start from one point over the same spread of sinks and come out with nearly equal insertion delays. Clock wires are estimated on M5, which the tree uses.
+
+The tree builder would put the 28 SRAM clock pins on a macro tree of their own, clocked well before the registers that talk to the macros. We take them off the tree before it is built and join each to the nearest leaf of its own group tree, or of the functional gate that clocks it, once the tree exists. A line macro's read clock can land 100 um from the nearest leaf of the drain's gated clock, so clock wires over 50 um are buffered again. The constraints are then read again, so that the port budgets follow the tree, and setup and hold are repaired.
+
+``scripts/clock_report.tcl`` measures the insertion delay of every register and SRAM clock pin by group at the slow and fast corners. The four group means of a pin must lie within the 30 ps skew allowance of the flop-to-flop budget, because the data slices of one register are spread over the four groups.
+
 Resets
 ~~~~~~
 

@@ -33,7 +33,7 @@ checks: $(PLACED_DB)
 	python3 scripts/check_scan.py --odb $(PLACED_DB)
 	! python3 scripts/check_scan.py --netlist tests/cases/scan_crossed_chain.v > build/check_scan_bad.log 2>&1
 
-ci: bench mutants fourstate place early checks
+ci: bench mutants coverage fourstate place early checks
 
 # FULL SIGN-OFF
 # The own checks run even when signoff fails, and the target then fails with

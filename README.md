@@ -8,6 +8,10 @@ The picture is the placed design of run r03: the FIFO macro column in the west, 
 
 **Status: not signed off.** The design has reached detailed placement. Clock tree, routing, GDS and the whole sign-off run are not done yet. Figures below come from the RTL of commit b56983e and the flow of commit c98dec5, in the runs that the table names (records in `runs/`).
 
+## RTL freeze
+
+The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in `runs/`. The outline at freeze is in `runs/rtl_freeze_outline.rst`: 152.55 x 198.45 um, 53.7% utilization with taps and macros on the placed design. Coverage on the frozen RTL is 99.7% of lines and 98.3% of branches, and runs in CI.
+
 ## Targets and results
 
 | target | specification | measured | run | state |
@@ -28,7 +32,7 @@ The picture is the placed design of run r03: the FIFO macro column in the west, 
 | utilization | 54% with taps and macros | 53.9% | r03 placement | met |
 | size | about 50,000 instances before scan (estimate) | 76,307 | r01 | planned size corrected |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff mutants on the latest RTL (19 of 20 on b56983e) | met |
-| coverage | 90% lines and branches | 98.9% lines, 97.0% branches | signoff coverage | met |
+| coverage | 90% lines and branches | 99.7% lines, 98.3% branches | signoff coverage on 3d7e0e2 | met |
 
 ## Building and testing
 
@@ -42,6 +46,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make place` | synthesis, floorplan with scan swap, and placement with chain stitching, in the flow |
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | floorplan, keep-out, pin-side, macro-orientation, chain and group checks on the placed database |
+| `make coverage` | signoff's line and branch coverage of the bench |
 | `make ci` | all of the above, as CI runs it (`.ci/run`) |
 | `make model` | the Murphi models of the line lifecycle and the merge pipeline, with every broken-rule variant (outside CI) |
 
