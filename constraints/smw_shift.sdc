@@ -17,24 +17,11 @@ source /opt/signoff/sdc.tcl
 # through a group clock gate whose functional enable is held at 0, and with
 # scan_en free every path is timed at 2.5 ns, which is never optimistic.
 set scan_outside [at_mean_arrival scan_clk]
-set resets [get_ports {core_rst_n fabric_rst_n}]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {core_rst_n fabric_rst_n}} {
-    lappend inputs $port
-  }
-}
+set inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan_outside -max 1000 $inputs
 set_input_delay {*}$scan_outside -min 0 $inputs
 set_output_delay {*}$scan_outside -max 1000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
-
-# RESETS
-# As in func, the resets are asserted without a clock and reach the reset
-# synchronizers and the gated ready and valid outputs directly. Their paths
-# are bounded to one scan_clk period and have no hold check.
-set_max_delay 2500 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -532,7 +532,7 @@ Each mode has its own SDC. Hold is checked at the fast corner as well, in both m
      - every port 1.0 ns against ``scan_clk``, ``scan_phase`` included
    * - reset gating
      - ``set_max_delay`` on the paths from the reset pins to the gated ready and valid outputs
-     - as in func
+     - the reset pins take the 1.0 ns input budget of every port, so the reset gate of an output is a port-to-port path with 425 ps (2.5 ns less both budgets and the uncertainty)
    * - test ports
      - ``scan_out`` false path (not functional), ``scan_in`` and ``scan_phase`` false path (ignored while ``scan_en`` is 0), each with its written reason
      - timed as above

@@ -40,9 +40,11 @@ ci: bench mutants coverage fourstate place early checks
 # signoff's status (OPEN exits 0). The status goes through a file so that the
 # signoff run never shares a line with $(MAKE), which make -n would execute.
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/full.status
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 
 signoff: final
-	signoff run signoff/smw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_STATUS)
+	signoff run signoff/smw.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory own_checks
 	exit $$(cat $(SIGNOFF_STATUS))
 

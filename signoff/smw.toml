@@ -1,5 +1,7 @@
 include = ["signoff/smw.limits.toml", "signoff/smw_power_sources.toml"]
 design = "design.json"
+# One flat block of about 90,000 instances: every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/smw/base/1_2_yosys.v"
