@@ -20,7 +20,7 @@ ORFS_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" SRAM_L
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_WORK)) $(ORFS_SETTINGS)
 
-.PHONY: synth floorplan place cts route final sram_libs power_sources picture clean FORCE
+.PHONY: synth floorplan place cts route final sram_libs power_sources picture picture_final clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -87,6 +87,10 @@ power_sources: $(RESULTS)/2_floorplan.odb
 
 picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen ODB=$< PNG=$(abspath $(FLOW_WORK))/place.png \
+	  openroad -no_init -no_splash -exit flow/layout_image.tcl
+
+picture_final: $(RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen ODB=$< PNG=$(abspath $(FLOW_WORK))/final.png ROUTED=1 \
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl
 
 clean:

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = build/signoff_runs
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: bench mutants coverage fourstate model early checks ci signoff own_checks own_bad_inputs
+.PHONY: bench mutants coverage fourstate model formal early checks ci signoff own_checks own_bad_inputs
 
 bench:
 	signoff run signoff/smw.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -18,6 +18,13 @@ coverage:
 fourstate:
 	python3 tests/fourstate/run.py
 	! python3 tests/fourstate/run.py --withhold-reset > build/fourstate_bad.log 2>&1
+
+# The equivalence proof of the straddle high-line mutant, and its failing
+# variant, take about six minutes and run outside CI.
+formal:
+	tests/formal/merge_high_line/run.sh
+	! tests/formal/merge_high_line/run.sh --bad > build/formal_bad.log 2>&1 \
+	  && grep -q 'DONE (FAIL' build/formal/merge_high_line/bad/logfile.txt
 
 # Murphi models run outside CI: the pipeline model alone takes about five minutes.
 model:
