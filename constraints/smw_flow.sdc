@@ -12,3 +12,14 @@ unset_case_analysis [get_ports {scan_en scan_phase[*]}]
 set test_inputs [get_ports {scan_en scan_phase[*]}]
 set_input_delay 0 -clock core_clk $test_inputs
 set_false_path -hold -from $test_inputs
+
+# RESET GATES IN SHIFT
+# The flow times only the functional constraints, but in shift the reset pins
+# take the 1.0 ns input budget of every port, which leaves 425 ps from a reset
+# pin to an output that it gates. Those paths are held here to 425 ps after
+# each output's functional budget, so that the flow repairs them for shift.
+set shift_reset_gate 425
+set_max_delay [expr {$shift_reset_gate + 380}] -ignore_clock_latency -from $resets \
+  -to [get_ports {res_ready evt_valid}]
+set_max_delay [expr {$shift_reset_gate + 425}] -ignore_clock_latency -from $resets \
+  -to [get_ports {lhz_ready lhz_rsp_valid}]
