@@ -41,7 +41,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The placement of run r05 (target density 0.66) packed the merge and
+# scheduler logic and the channel between the line macros, and the tree and
+# hold repair then added 13% of cell area there. Detailed routing of that run
+# did not converge, so the cells are spread closer to the average density.
+export PLACE_DENSITY_LB_ADDON = 0.10
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -5,5 +5,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
