@@ -1,6 +1,6 @@
 # Runs
 
-Every run below was made with the flow at 8 threads. Timing is at the slow corner with 5% derates, the specification's uncertainties and placement parasitics, read by OpenSTA with the flow SDC (scan_en and scan_phase free), after the flow's own repair. Hold at placement is with ideal clocks. DRC is not reached in any run yet.
+Every run below was made with the flow at 8 threads. Timing is at the slow corner with 5% derates, the specification's uncertainties and placement parasitics, read by OpenSTA with the flow SDC (scan_en and scan_phase free), after the flow's own repair. Hold at placement is with ideal clocks; from the tree on it is the flow's own figure with propagated clocks. Sign-off DRC is not reached in any run yet; the DRC column of the detailed route gives the router's own count.
 
 | run | commit of RTL and flow | stage reached | core WNS (ps) | core TNS (ns) | fabric WNS (ps) | hold (ps) | overflow | DRC | cells | std-cell area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -9,5 +9,8 @@ Every run below was made with the flow at 8 threads. Timing is at the slow corne
 | r03 | b56983e RTL, flow c98dec5 | detailed placement | -147.8 | -34.0 | +95.0 | +9.9 | 0 (trial global route) | | 75,895 | 11,591 | r03_first_placement.rst |
 | r04 | a4f787c | detailed placement (6 threads) | -71.1 | -31.1 | not read | not read | not routed | | 75,706 (synthesis) | | r03_first_placement.rst |
 | r05 | 3d7e0e2 RTL, flow c98dec5 | detailed placement | -41.7 | -0.12 | +42.0 | -13.4 (ideal clocks, before the tree) | not routed | | 75,683 (synthesis), 81,240 placed | 11,708 | r05_merge_pick.rst |
+| r05 | 3d7e0e2 RTL, tree hooks 9ba347c | clock tree and repair | -1.0 | -0.001 | not read | +3.5 (10 ps margin) | | | 88,167 | 12,923 | r05_tree_and_route.rst |
+| r05 | same | global route and repair | -2.7 | -0.015 | not read | -10.8 (11 endpoints) | 0 | | 95,711 | 13,199 | r05_tree_and_route.rst |
+| r05 | same | detailed route, first of several passes (stopped unfinished) | | | | | | 32,354 router violations | | | r05_tree_and_route.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
