@@ -4,9 +4,9 @@ SMW takes store vectors from the execute stage of a vector DSP core, merges them
 
 ![Placed design](runs/smw_place.png)
 
-The picture is the placed design of run r03: the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left, over the placement density.
+The picture is the placed design of run r05: the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left, over the placement density. The same map after the tree and global routing is `runs/r05_density.png`.
 
-**Status: not signed off.** The design has reached detailed placement. Clock tree, routing, GDS and the whole sign-off run are not done yet. Figures below come from the RTL of commit b56983e and the flow of commit c98dec5, in the runs that the table names (records in `runs/`).
+**Status: not signed off.** Run r05 (RTL 3d7e0e2) has been taken through the clock tree and global routing with timing met within a few picoseconds, but its detailed routing did not converge and was stopped, so there is no GDS and no whole sign-off run yet. The next run (r06, flow db3994b) spreads the placement and holds back M2 and M3 in global routing for the router. Figures below come from the runs that the table names, with records in `runs/`.
 
 ## RTL freeze
 
@@ -18,20 +18,22 @@ The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a re
 |---|---|---|---|---|
 | throughput, vectors within a line | 100% of one a cycle | 100.0% | bench workload | met (RTL) |
 | load-hazard decision | at most 4 core cycles | 3 | bench, all runs | met (RTL) |
-| core clock at SS, 5% OCV | 0.943 ns, setup uncertainty 28 ps | WNS -71.1 ps after the window-end fix (r03: -147.8 ps, r02: -56.2 ps) | r04 detailed placement | open |
-| fabric clock at SS | 1.25 ns, setup uncertainty 38 ps | +95.0 ps (r02: +46.2 ps) | r03 detailed placement | met at placement |
-| shift clock | 2.5 ns, setup uncertainty 75 ps | WNS -34.2 ps, one port-to-port path | r03 detailed placement | open |
-| hold (SS and FF), uncertainty 8 ps | no violation | not measured | | open |
+| core clock at SS, 5% OCV | 0.943 ns, setup uncertainty 28 ps | -41.7 ps at placement (aim -47 ps); worst of all clocks -1.0 ps after the tree and -2.7 ps after global route, flow parasitics | r05 | open until routed and extracted |
+| fabric clock at SS | 1.25 ns, setup uncertainty 38 ps | +42.0 ps at placement | r05 detailed placement | met at placement |
+| shift clock | 2.5 ns, setup uncertainty 75 ps | +749.6 ps setup at placement; the reset-gated outputs 45 to 126 ps inside their 425 ps port-to-port budget at global route | r05 | met at placement |
+| hold (SS and FF), uncertainty 8 ps | no violation | +3.5 ps after the tree, -10.8 ps (11 endpoints) after global route, flow figures | r05 | open |
 | port budgets | res/evt 380 ps, lhz 425 ps, AXI 625 ps | in the SDC, `signoff --early` passes | r03 | constraints only |
-| SLVT share | at most 25% of instances | 6.9% | r03 placed netlist | met at placement |
+| SLVT share | at most 25% of instances | 6.75% | r05 tree database | met after the tree |
 | static IR per rail at 1.25 x peak | 3% (2.4% x mode power / peak) | not measured | | open |
-| scan chains | 16, four a group, lengths within 5% | 16 chains of 958 to 964 flops (0.6% apart), 8 lockup latches | r03 placement | met at placement |
+| scan chains | 16, four a group, lengths within 5% | 16 chains 0.6% apart; shift simulation through all 16 on the tree database passes | r05 tree database | met after the tree |
 | scan groups | within 10% (plan: 4%) | 0.6% apart (0.5% to 0.72% for 3 to 6 streams) | r02_scan_groups | met on the synthesized netlist |
-| hold buffers | under 8% of cell area | not measured | | open |
-| die aspect | 1.3 (1.295 to 1.305) | 1.3009 (152.55 x 198.45 um) | r03 floorplan | met at floorplan |
-| utilization | 54% with taps and macros | 53.9% | r03 placement | met |
+| hold buffers | under 8% of cell area | 5.6% (9,946 buffers) | r05 tree database | met after the tree |
+| die aspect | 1.3 (1.295 to 1.305) | 1.3009 (152.55 x 198.45 um) | r05 floorplan | met at floorplan |
+| utilization | 54% with taps and macros at RTL freeze | 53.7% placed; 58.6% after the tree and hold repair | r05 | met at freeze |
 | size | about 50,000 instances before scan (estimate) | 76,307 | r01 | planned size corrected |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff mutants on the latest RTL (19 of 20 on b56983e) | met |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; one survivor proved equivalent | signoff mutants on 3d7e0e2, `make formal` | met |
+| clock groups | group means within the 30 ps skew allowance | spread 13.4 ps (core), 13.8 ps (fabric) at SS | r05 tree database, `scripts/clock_report.tcl` | met after the tree |
+| routing | no overflow, no router violation | no overflow at global route (26.6% used); detailed route stopped after its first pass with 32,354 violations | r05 | open |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | signoff coverage on 3d7e0e2 | met |
 
 ## Building and testing
@@ -49,16 +51,21 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make coverage` | signoff's line and branch coverage of the bench |
 | `make ci` | all of the above, as CI runs it (`.ci/run`) |
 | `make model` | the Murphi models of the line lifecycle and the merge pipeline, with every broken-rule variant (outside CI) |
+| `make formal` | the equivalence proof of the surviving straddle high-line mutant, and its non-equivalent variant that must fail (outside CI) |
+| `make route`, `make final` | the clock tree, global and detailed routing, fill and GDS |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/smw.toml` (both modes, SS and FF with extracted parasitics, TT for power) and every own check on the final database, each also run on its bad input |
+
+The own checks that `make signoff` runs through `scripts/open_item.sh` are the SLVT share, the hold-buffer area, chain and group balance, the floorplan rules, the clock-pin slew of the tree, shift-mode power and IR in both modes, the scan shift simulation on the final netlist and the clock-tree report. A failing own check passes only while `signoff/pending` lists it, with its figure.
 
 ## What is open
 
 Every miss is listed in `signoff/pending` with its figure. In short:
 
-- Clock tree, routing, GDS and a whole sign-off run have not been done. Hold, IR, power, DRC, LVS and the hand-off views are therefore not measured.
-- Core setup misses at placement: -71.1 ps in r04, after the window end of the load-hazard unit (-147.8 ps in r03) became one addition. The scheduler-to-merge free-pool path (-56.2 ps in r02, -67.5 ps in r03) still needs an RTL change (`runs/r03_first_placement.rst`). The first-pass aim of -47 ps is not met.
-- Shift mode misses by 34 ps on the path from `core_rst_n` through the reset gate to `lhz_rsp_valid`, which the flow does not repair because it times shift only through the functional constraints.
-- Two control mutants survive (18 of 20, above the bar of 14). One keeps the core side in reset five cycles less after a core-only reset, which still meets the reset rules of the interface specification, so no port-level test can tell it apart. The other (`u_merge.act_vec` stuck at 1 where the high line of a straddle is chosen) entered the draw with the last RTL change and has no test that catches it yet.
-- The planned size was an estimate. The design synthesizes to 76,307 cells before scan with four streams, the count that the requirements' four-stream power workload needs (run record r01).
+- Detailed routing of r05 ended its first pass with 32,354 violations (mostly M2) after 67 minutes and was stopped during its second pass, so there is no GDS, no extraction and no whole sign-off run. Hold and setup on extracted parasitics, IR, power, DRC, LVS and the hand-off views are therefore not measured. Run r06 (commit db3994b) spreads the placement and holds back M2 and M3 in global routing; it is judged at global route before it is routed in detail (`runs/r05_tree_and_route.rst`).
+- `make signoff` has not yet been run to its end, so the own checks have run only on the tree database of r05 (`runs/r05_tree_and_route.rst`); clock slew, shift IR and the clock report with extracted parasitics have not run.
+- The floorplan check holds utilization to 54% within one point on every database. After the tree and hold repair r05 reads 58.6%, so the check fails there; the outline was sized at RTL freeze on the placed design (53.7%).
+- One control mutant survives beyond the proved one (18 of 20, above the bar of 14): it keeps the core side in reset five cycles less after a core-only reset, which still meets the reset rules of the interface specification, so no port-level test can tell it apart. No proof of that has been made.
+- The planned size was an estimate. The design synthesizes to 75,683 cells before scan with four streams, the count that the requirements' four-stream power workload needs (run records r01 and r05).
 
 ## Documents
 
