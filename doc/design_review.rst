@@ -61,22 +61,22 @@ The plan was reviewed against the requirements before design work began. Concret
      - medium
      - A scanned first synchronizer stage followed by a lockup latch, or at the end of a chain, drives something besides the next stage, so the crossing check fails after layout.
      - Every synchronizer stage but the last stays out of the chains.
-     - The chain script lists the 31 unscanned flops with their reasons. Planned: sign-off crossing check on the routed design.
+     - The chain script lists the 31 unscanned flops with their reasons. Sign-off crossing check on the placed database of the frozen RTL: every crossing listed and of its scheme. Planned: the same on the routed design.
    * - R11
      - medium
      - Test-only logic (the phase logic and the ``scan_en`` terms) changes nothing while the bench holds ``scan_en`` at 0, so its mutants survive and use up the allowance of missed mutants.
      - The stagger acts only through the test enables of the group gates, which the mutant check sets aside. The SRAM enables carry no ``scan_en`` term. The mutant draw is not changed.
-     - Sign-off mutants: 30 of 30 and 19 of 20 caught. Scan shift simulation through all 16 chains of the placed database, checking that group g shifts only on its edges (passes). Planned: the same on the final netlist.
+     - Sign-off mutants: 30 of 30 and 18 of 20 caught on the frozen RTL, one of the two survivors proved equivalent (``make formal``). Scan shift simulation through all 16 chains, checking that group g shifts only on its edges, on the placed and on the tree database of r05 (passes). Planned: the same on the final netlist.
    * - R12
      - medium
      - Utilization counts tap cells (about 8,700 of them, 255 um2), so a die sized from cells and macros alone reads 55.0%, not 54%.
      - Taps are counted in the sizing.
-     - Floorplan check in CI: 53.9% with taps and macros on the placed design.
+     - Floorplan check in CI: 53.7% with taps and macros on the placed design of the frozen RTL (r05). After the tree and hold repair the same count reads 58.6%, which the check fails.
    * - R13
      - medium
      - The locked cell limit of 100,000 lets a 90,000-cell synthesis pass the size check.
      - No change. Synthesis settings alone move the count by up to 1.8 times, so the limit is a ceiling at twice the estimate. The count is steered to about 50,000 with ``NUM_STREAMS`` and tracked in the README, and the die-area goal joins at RTL freeze.
-     - First synthesis count in the run records: 76,307 cells, four streams kept.
+     - First synthesis count in the run records: 76,307 cells, four streams kept (75,683 on the frozen RTL).
    * - S1
      - high
      - A store accepted on the result port could wait in the ingress skid buffer while C1 stalled on a full FIFO. Its range had not yet grown, so a load announced in the next cycle was released past it.
@@ -91,12 +91,12 @@ The plan was reviewed against the requirements before design work began. Concret
      - medium
      - The fabric reset, asserted asynchronously into the core, changed the core-clock handshake outputs at any point of a core cycle. Near an edge the core could then see a transfer that the engine did not take.
      - The assertion of ``fabric_rst_n`` is synchronized to ``core_clk`` as well, and that synchronized signal resets the core side and gates its outputs.
-     - Sweep bench run with resets started at successive phases while transfers are offered (passes). Planned: sign-off crossing check.
+     - Sweep bench run with resets started at successive phases while transfers are offered (passes). Sign-off crossing check on the placed database: the fabric reset into the core is recognized as a synchronizer. Planned: the same on the routed design.
    * - S4
      - high
      - The two phase counters, one on each pin clock, could leave reset on different edges, and no phase was defined at the block boundary. The two domains could then shift different groups on the same edge.
      - ``scan_phase[1:0]`` is an input from the test controller, registered on each pin's clock and timed against ``scan_clk`` in shift mode.
-     - Scan shift simulation through all 16 chains of the placed database (passes). Planned: the same on the final netlist, and shift-mode timing in sign-off.
+     - Scan shift simulation through all 16 chains of the placed and the tree database of r05 (passes). Shift timing of the r05 placement with the shift constraints: +749.6 ps setup. Planned: the same on the final netlist, and shift-mode timing in sign-off.
    * - S5
      - medium
      - With an announcement in each cycle, decisions took all the response slots, and a held load whose release had fallen due was never answered.
