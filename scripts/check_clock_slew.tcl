@@ -1,16 +1,6 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "check_clock_slew: FAIL, $message"
-  exit 1
-}
+set check_name check_clock_slew
+source [file join $project scripts own_util.tcl]
 
 set results [setting RESULTS_DIR $project/build/flow/results/asap7/smw/base]
 set out [setting OUT_DIR $project/build/clock_slew]

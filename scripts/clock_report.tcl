@@ -1,23 +1,6 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "clock_report: FAIL, $message"
-  exit 1
-}
-
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  return $path
-}
+set check_name clock_report
+source [file join $project scripts own_util.tcl]
 
 # The specification's skew allowance (Flop to flop), ps
 set skew_allowance 30.0

@@ -1,23 +1,6 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "shift_power_ir: FAIL, $message"
-  exit 1
-}
-
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  return $path
-}
+set check_name shift_power_ir
+source [file join $project scripts own_util.tcl]
 
 set results [setting RESULTS_DIR $project/build/flow/results/asap7/smw/base]
 set out [setting OUT_DIR $project/build/shift_ir]
