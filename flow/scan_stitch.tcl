@@ -47,19 +47,40 @@ foreach inst [$block getInsts] {
     error "scan_stitch: [$inst getName] is not clocked by a group clock gate"
   }
   lassign [dict get $group_of [$root getName]] port group
+  set leaf_gate [expr {[llength $gates] > 1 ? [[lindex $gates 0] getName] : ""}]
   set box [$inst getBBox]
   regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
-  dict lappend members $group [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $port]
+  dict lappend members $group [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    $port $leaf_gate]
 }
 
-# ORDER BY LOCATION
+# ORDER BY LOCATION AND CLOCK GATE
 # Each group is cut by x into four strips of equal count, one chain a strip.
 # Within a strip the flops of one clock pin are taken together, so that a chain
-# needs at most one lockup latch. The chain runs south through the west half of
-# each such set and back north through the east half, so both of its ends lie
-# near the scan pins on the north edge.
+# needs at most one lockup latch. The chain runs south through the sets of the
+# west half and back north through those of the east half, so both of its ends
+# lie near the scan pins on the north edge.
+# A set is the flops behind one functional clock gate, and each set is swept in
+# rows of its own. In run r05, where the chain followed location alone, 77% of
+# the hops between flops of different gates needed hold buffers after the tree,
+# against 3% of the hops within one gate.
 set band [expr {8 * [[$db getTech] getDbUnitsPerMicron]}]
+
+proc sweep_rows {flops direction band} {
+  set keyed {}
+  foreach flop $flops {
+    set row [expr {$direction * ([lindex $flop 2] / $band)}]
+    set sweep [expr {($row % 2 == 0) ? [lindex $flop 1] : -[lindex $flop 1]}]
+    lappend keyed [list $row $sweep $flop]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
 set chains {}
 for {set group 0} {$group < 4} {incr group} {
   set flops [lsort -integer -index 1 [dict get $members $group]]
@@ -71,17 +92,28 @@ for {set group 0} {$group < 4} {incr group} {
     }
     set order {}
     foreach pin [lsort [dict keys $by_pin]] {
-      set subset [dict get $by_pin $pin]
-      set middle [expr {[llength $subset] / 2}]
-      foreach half [list [lrange $subset 0 [expr {$middle - 1}]] [lrange $subset $middle end]] direction {-1 1} {
-        set keyed {}
-        foreach flop $half {
-          set row [expr {$direction * ([lindex $flop 2] / $band)}]
-          set sweep [expr {($row % 2 == 0) ? [lindex $flop 1] : -[lindex $flop 1]}]
-          lappend keyed [list $row $sweep $flop]
+      set by_gate [dict create]
+      foreach flop [dict get $by_pin $pin] {
+        dict lappend by_gate [lindex $flop 4] $flop
+      }
+      set sets {}
+      dict for {gate members_of_gate} $by_gate {
+        set sum_x 0
+        set sum_y 0
+        foreach flop $members_of_gate {
+          incr sum_x [lindex $flop 1]
+          incr sum_y [lindex $flop 2]
         }
-        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-          lappend order [lindex $entry 2]
+        set size [llength $members_of_gate]
+        lappend sets [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] $members_of_gate]
+      }
+      set sets [lsort -integer -index 0 $sets]
+      set middle [expr {[llength $sets] / 2}]
+      set west [lsort -integer -decreasing -index 1 [lrange $sets 0 [expr {$middle - 1}]]]
+      set east [lsort -integer -index 1 [lrange $sets $middle end]]
+      foreach half [list $west $east] direction {-1 1} {
+        foreach entry $half {
+          lappend order {*}[sweep_rows [lindex $entry 2] $direction $band]
         }
       }
     }
