@@ -68,9 +68,17 @@ Most of the violations are on M2, where the cell pins are reached, and the globa
 Fix for the next run
 --------------------
 
-Both changes are in commit db3994b and are judged at global route before the next detailed route is started:
+Two changes are in commit db3994b and are judged at global route before the next detailed route is started:
 
 * The placement target density is the lower bound plus 0.10 (about 0.56), which spreads the packed areas towards the average.
 * Global routing holds back 50% of M2, 35% of M3 and 20% of M4 to M7 (the platform holds 25% everywhere), set just before global routing so that the routability-driven placer does not inflate cells for it.
+
+The hold buffers are the other half of the packing. Of the 10,726 buffers named by the hold repair in the global-route database, the loads at the ends of their chains are 3,499 scan inputs, 998 macro pins, 322 flop data inputs and 2,167 logic inputs. Tracing every scan hop of the tree database back through its hold buffers gives::
+
+    scan hops: same immediate clock gate 10871 (hold-buffered 311), different 3935 (hold-buffered 3022)
+
+A hop between flops behind two different functional clock gates crosses between subtrees whose arrivals differ by up to the 80 to 150 ps of skew within a group, so three quarters of them needed buffers. The stitch of commit 8dc270d therefore sweeps each strip one gate's flops at a time. On the r05 placement the new order changes gate 461 times in the 16 chains, with the chain lengths unchanged (958 to 964 flops).
+
+Run r06 (flow 8dc270d) carries all three changes.
 
 Not reached in r05: detailed route, fill, GDS, extraction and the whole sign-off run, and with them hold and setup on extracted parasitics, IR, power, DRC and LVS.
