@@ -51,7 +51,7 @@ $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow
   flow/die.tcl flow/keepout.tcl flow/macros.tcl flow/pdn.tcl $(SCAN_SCRIPTS)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
   flow/pins.tcl $(SCAN_SCRIPTS)))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/late.mk flow/cts_pre.tcl flow/cts_repair.tcl $(SDC_FILES)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/late.mk flow/cts_pre.tcl flow/cts_repair.tcl flow/cts_balance.tcl $(SDC_FILES)))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/late.mk flow/grt_layers.tcl))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/late.mk flow/layer_rc.tcl))
 

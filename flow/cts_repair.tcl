@@ -74,6 +74,8 @@ foreach entry $::sram_clock_pins {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 
+source $::env(FLOW_DIR)/cts_balance.tcl
+
 # PORT BUDGETS ON THE TREE
 # The port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again.

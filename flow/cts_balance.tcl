@@ -1,0 +1,104 @@
+# GROUP BALANCE
+# The tree builder balances each group tree on its own, so the four group
+# means of a pin can drift apart (31.6 ps on core_clk in run r06, against the
+# 30 ps skew allowance). Where they spread by more than 10 ps, every group gate
+# of the pin first gets a buffer of its own, because a buffer behind the weak
+# ICGx1 speeds its tree up rather than delaying it. Then an early group gets a
+# further buffer, at most four rounds, until the means lie within 10 ps.
+set ::balance_cell BUFx4_ASAP7_75t_L
+set ::balance_target 10.0
+
+proc gate_output {gate} {
+  return [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+}
+
+proc group_mean {gate} {
+  set total 0.0
+  set count 0
+  set seen [dict create]
+  set pending [list [gate_output $gate]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[get_property $inst is_clock_gate] || [get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+        foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {$next ni {"" NULL}} {
+            lappend pending $next
+          }
+        }
+        continue
+      }
+      set time [get_property $load arrival_max_rise]
+      if {[string is double -strict $time] && abs($time) < 1e9} {
+        set total [expr {$total + $time}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "cts_balance: no timed sink below [get_full_name $gate]"
+  }
+  return [expr {$total / $count}]
+}
+
+# insert_buffer stops with a segmentation fault on these nets, so the buffer
+# is put in by odb and takes over every load of the group gate.
+proc add_root_buffer {gate round} {
+  set db_gate [sta::sta_to_db_inst $gate]
+  set block [ord::get_db_block]
+  set root [[$db_gate findITerm GCLK] getNet]
+  set name "clock_balance_[$db_gate getId]_$round"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_cell] $name]
+  set below [odb::dbNet_create $block "${name}_net"]
+  $below setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $below
+    }
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $below
+  $buffer setLocation {*}[$db_gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach groups {u_core_groups u_fabric_groups} {
+  set gates [get_cells -hierarchical "$groups.group*.gate.gate"]
+  set means [lmap gate $gates { group_mean $gate }]
+  puts "cts_balance: $groups as built, group means [lmap mean $means { format %.1f $mean }]"
+  if {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] <= $::balance_target} {
+    continue
+  }
+  foreach gate $gates {
+    add_root_buffer $gate first
+  }
+  estimate_parasitics -placement
+  for {set round 0} {$round < 4} {incr round} {
+    set means [lmap gate $gates { group_mean $gate }]
+    set latest [tcl::mathfunc::max {*}$means]
+    puts "cts_balance: $groups round $round, group means [lmap mean $means { format %.1f $mean }]"
+    set inserted 0
+    foreach gate $gates mean $means {
+      if {$latest - $mean <= $::balance_target} {
+        continue
+      }
+      add_root_buffer $gate $round
+      incr inserted
+    }
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
