@@ -12,5 +12,8 @@ Every run below was made with the flow at 8 threads. Timing is at the slow corne
 | r05 | 3d7e0e2 RTL, tree hooks 9ba347c | clock tree and repair | -1.0 | -0.001 | not read | +3.5 (10 ps margin) | | | 88,167 | 12,923 | r05_tree_and_route.rst |
 | r05 | same | global route and repair | -2.7 | -0.015 | not read | -10.8 (11 endpoints) | 0 | | 95,711 | 13,199 | r05_tree_and_route.rst |
 | r05 | same | detailed route, first of several passes (stopped unfinished) | | | | | | 32,354 router violations | | | r05_tree_and_route.rst |
+| r06 | 3d7e0e2 RTL, flow 8dc270d | detailed placement | -75.4 | -1.48 | +50.8 | -14.1 (ideal clocks, before the tree) | | | 81,370 | 11,714 | r06_spread_and_stitch.rst |
+| r06 | same | clock tree and repair | -0.06 | -0.0001 | not read | +4.3 (10 ps margin) | | | 83,993 | 12,626 | r06_spread_and_stitch.rst |
+| r06 | same | global route and repair | -1.0 | -0.004 | not read | +7.2 | 0 | | 91,246 | 12,877 | r06_spread_and_stitch.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
