@@ -6,7 +6,7 @@ SMW takes store vectors from the execute stage of a vector DSP core, merges them
 
 The picture is the placed design of run r05: the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left, over the placement density. The same map after the tree and global routing is `runs/r05_density.png`.
 
-**Status: not signed off.** Run r05 (RTL 3d7e0e2) has been taken through the clock tree and global routing with timing met within a few picoseconds, but its detailed routing did not converge and was stopped, so there is no GDS and no whole sign-off run yet. The next run (r06, flow db3994b) spreads the placement and holds back M2 and M3 in global routing for the router. Figures below come from the runs that the table names, with records in `runs/`.
+**Status: not signed off.** Runs r05 and r06 (RTL 3d7e0e2) reached global routing with setup and hold met within a few picoseconds at the flow's parasitics. The detailed routing of r05 did not converge and was stopped. Run r06 (flow 8dc270d) spread the placement, stitched the chains one clock gate at a time, which halved the hold buffers, and held back M2 and M3 in global routing; its detailed routing was started at the end of the session and has no result here. There is no GDS and no whole sign-off run yet. Figures below come from the runs that the table names, with records in `runs/`; commit 56bccb0 adds a group-balance step to the tree that no flow run has used yet.
 
 ## RTL freeze
 
@@ -18,22 +18,22 @@ The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a re
 |---|---|---|---|---|
 | throughput, vectors within a line | 100% of one a cycle | 100.0% | bench workload | met (RTL) |
 | load-hazard decision | at most 4 core cycles | 3 | bench, all runs | met (RTL) |
-| core clock at SS, 5% OCV | 0.943 ns, setup uncertainty 28 ps | -41.7 ps at placement (aim -47 ps); worst of all clocks -1.0 ps after the tree and -2.7 ps after global route, flow parasitics | r05 | open until routed and extracted |
+| core clock at SS, 5% OCV | 0.943 ns, setup uncertainty 28 ps | -41.7 ps at placement (aim -47 ps) in r05; worst of all clocks -0.06 ps after the tree and -1.0 ps after global route in r06, flow parasitics | r05, r06 | open until routed and extracted |
 | fabric clock at SS | 1.25 ns, setup uncertainty 38 ps | +42.0 ps at placement | r05 detailed placement | met at placement |
 | shift clock | 2.5 ns, setup uncertainty 75 ps | +749.6 ps setup at placement; the reset-gated outputs 45 to 126 ps inside their 425 ps port-to-port budget at global route | r05 | met at placement |
-| hold (SS and FF), uncertainty 8 ps | no violation | +3.5 ps after the tree, -10.8 ps (11 endpoints) after global route, flow figures | r05 | open |
+| hold (SS and FF), uncertainty 8 ps | no violation | +4.3 ps after the tree, +7.2 ps after global route, flow figures | r06 | open until routed and extracted |
 | port budgets | res/evt 380 ps, lhz 425 ps, AXI 625 ps | in the SDC, `signoff --early` passes | r03 | constraints only |
-| SLVT share | at most 25% of instances | 6.75% | r05 tree database | met after the tree |
+| SLVT share | at most 25% of instances | 7.02% | r06 tree database | met after the tree |
 | static IR per rail at 1.25 x peak | 3% (2.4% x mode power / peak) | not measured | | open |
-| scan chains | 16, four a group, lengths within 5% | 16 chains 0.6% apart; shift simulation through all 16 on the tree database passes | r05 tree database | met after the tree |
+| scan chains | 16, four a group, lengths within 5% | 16 chains 0.6% apart; shift simulation through all 16 passes on the r05 tree and the r06 placed database | r05, r06 | met before routing |
 | scan groups | within 10% (plan: 4%) | 0.6% apart (0.5% to 0.72% for 3 to 6 streams) | r02_scan_groups | met on the synthesized netlist |
-| hold buffers | under 8% of cell area | 5.6% (9,946 buffers) | r05 tree database | met after the tree |
+| hold buffers | under 8% of cell area | 3.2% (5,550 buffers; r05: 5.6%, 9,946) | r06 tree database | met after the tree |
 | die aspect | 1.3 (1.295 to 1.305) | 1.3009 (152.55 x 198.45 um) | r05 floorplan | met at floorplan |
 | utilization | 54% with taps and macros at RTL freeze | 53.7% placed; 58.6% after the tree and hold repair | r05 | met at freeze |
 | size | about 50,000 instances before scan (estimate) | 76,307 | r01 | planned size corrected |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; one survivor proved equivalent | signoff mutants on 3d7e0e2, `make formal` | met |
-| clock groups | group means within the 30 ps skew allowance | spread 13.4 ps (core), 13.8 ps (fabric) at SS | r05 tree database, `scripts/clock_report.tcl` | met after the tree |
-| routing | no overflow, no router violation | no overflow at global route (26.6% used); detailed route stopped after its first pass with 32,354 violations | r05 | open |
+| clock groups | group means within the 30 ps skew allowance | r05: 13.4 ps (core), 13.8 ps (fabric) at SS; r06: 31.6 ps (core), 8.6 ps; 7.4 ps on a copy of r06 with the balance step | r05, r06 tree databases, `scripts/clock_report.tcl` | open (the balance step has not run in a flow run) |
+| routing | no overflow, no router violation | no overflow at global route in r05 and r06; r05 detailed route stopped after its first pass with 32,354 violations; r06 detailed route not finished | r05, r06 | open |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | signoff coverage on 3d7e0e2 | met |
 
 ## Building and testing
@@ -61,8 +61,9 @@ The own checks that `make signoff` runs through `scripts/open_item.sh` are the S
 
 Every miss is listed in `signoff/pending` with its figure. In short:
 
-- Detailed routing of r05 ended its first pass with 32,354 violations (mostly M2) after 67 minutes and was stopped during its second pass, so there is no GDS, no extraction and no whole sign-off run. Hold and setup on extracted parasitics, IR, power, DRC, LVS and the hand-off views are therefore not measured. Run r06 (commit db3994b) spreads the placement and holds back M2 and M3 in global routing; it is judged at global route before it is routed in detail (`runs/r05_tree_and_route.rst`).
-- `make signoff` has not yet been run to its end, so the own checks have run only on the tree database of r05 (`runs/r05_tree_and_route.rst`); clock slew, shift IR and the clock report with extracted parasitics have not run.
+- Detailed routing of r05 ended its first pass with 32,354 violations (mostly M2) after 67 minutes and was stopped during its second pass (`runs/r05_tree_and_route.rst`). Run r06 took the three fixes that this called for and met timing at global route with no overflow (`runs/r06_spread_and_stitch.rst`), but its detailed routing has no result yet. So there is no GDS, no extraction and no whole sign-off run, and hold and setup on extracted parasitics, IR, power, DRC, LVS and the hand-off views are not measured.
+- The four core_clk group trees of r06 spread 31.6 ps, above the 30 ps allowance. The balance step of commit 56bccb0 brings a copy of that tree to 7.4 ps, but no flow run has used it yet.
+- `make signoff` has not yet been run to its end, so the own checks have run only on the tree databases of r05 and r06; clock slew, shift IR and the clock report with extracted parasitics have not run.
 - The floorplan check holds utilization to 54% within one point on every database. After the tree and hold repair r05 reads 58.6%, so the check fails there; the outline was sized at RTL freeze on the placed design (53.7%).
 - One control mutant survives beyond the proved one (18 of 20, above the bar of 14): it keeps the core side in reset five cycles less after a core-only reset, which still meets the reset rules of the interface specification, so no port-level test can tell it apart. No proof of that has been made.
 - The planned size was an estimate. The design synthesizes to 75,683 cells before scan with four streams, the count that the requirements' four-stream power workload needs (run records r01 and r05).
