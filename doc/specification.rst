@@ -239,6 +239,8 @@ The trees are built by the flow's tree step with two hooks of our own. Before th
 
 The tree builder would put the 28 SRAM clock pins on a macro tree of their own, clocked well before the registers that talk to the macros. We take them off the tree before it is built and join each to the nearest leaf of its own group tree, or of the functional gate that clocks it, once the tree exists. A line macro's read clock can land 100 um from the nearest leaf of the drain's gated clock, so clock wires over 50 um are buffered again. The constraints are then read again, so that the port budgets follow the tree, and setup and hold are repaired.
 
+The tree builder balances each group tree on its own, so nothing holds the four group means of a pin together. Where they spread by more than 10 ps, each group gate of the pin gets a root buffer, and an early group then gets further buffers until the means lie within 10 ps. The first buffer behind the weak ICGx1 speeds its tree up, so every gate of the pin gets one before any group is delayed.
+
 ``scripts/clock_report.tcl`` measures the insertion delay of every register and SRAM clock pin by group at the slow and fast corners. The four group means of a pin must lie within the 30 ps skew allowance of the flop-to-flop budget, because the data slices of one register are spread over the four groups.
 
 Resets
@@ -295,7 +297,7 @@ Item                             Value
 chains                           16, ``scan_in[c]`` to ``scan_out[c]``, chain c in group c / 4
 scan cell                        SDFHx1, swapped in by a database script after floorplan
 lockup latch                     DLLx1, wherever a chain passes between the two pins' clock trees
-stitching                        by location within each group, after global placement
+stitching                        by location within each group, one functional clock gate's flops at a time, after global placement
 chain length                     about 790 flops (est.), all within 5% of each other
 group size                       about 3,160 flops (est.), within 4% of each other
 shift time of one load           about 790 group shifts at 100 MHz, 7.9 us (est.)
