@@ -80,4 +80,17 @@ standard cells               95,711            91,246
 standard-cell area (um2)     13,198.8          12,876.6
 ============================ ================= =================
 
-Detailed routing of r06 started at the end of this session, with the group-balance step of commit 56bccb0 not yet in its tree. Its result is not part of this record.
+Detailed route
+--------------
+
+Detailed routing of r06 started at the end of this session, with the group-balance step of commit 56bccb0 not yet in its tree. Its first pass ran about one and a half times as fast as that of r05 and with fewer violations, from the router's progress lines at 8 threads:
+
+=============================== ==================== ====================
+First pass                      r05                  r06
+=============================== ==================== ====================
+30% done                        7 min, 6,720         6.5 min, 4,741
+60% done                        about 40 min, 12,418 27 min, 8,975
+80% done                        about 61 min, 17,420 39 min, 12,270
+=============================== ==================== ====================
+
+The run had not finished its first pass when this record was written, so its end and the passes after it are not part of this record.
