@@ -83,14 +83,14 @@ standard-cell area (um2)     13,198.8          12,876.6
 Detailed route
 --------------
 
-Detailed routing of r06 started at the end of this session, with the group-balance step of commit 56bccb0 not yet in its tree. Its first pass ran about one and a half times as fast as that of r05 and with fewer violations, from the router's progress lines at 8 threads:
+Detailed routing of r06 started at the end of this session, with the group-balance step of commit 56bccb0 not yet in its tree. Its first pass ran about a fifth faster than that of r05, with about 30% fewer violations at each point, from the router's progress lines at 8 threads:
 
 =============================== ==================== ====================
 First pass                      r05                  r06
 =============================== ==================== ====================
-30% done                        7 min, 6,720         6.5 min, 4,741
-60% done                        about 40 min, 12,418 27 min, 8,975
-80% done                        about 61 min, 17,420 39 min, 12,270
+30% done                        9.8 min, 6,720       6.5 min, 4,741
+60% done                        31.7 min, 12,418     26.9 min, 8,975
+80% done                        46.8 min, 17,420     39.3 min, 12,270
 =============================== ==================== ====================
 
 The run had not finished its first pass when this record was written, so its end and the passes after it are not part of this record.
