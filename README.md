@@ -6,7 +6,7 @@ SMW takes store vectors from the execute stage of a vector DSP core, merges them
 
 The picture is the placed design of run r05: the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left, over the placement density. The same map after the tree and global routing is `runs/r05_density.png`.
 
-**Status: not signed off.** Runs r05 and r06 (RTL 3d7e0e2) reached global routing with setup and hold met within a few picoseconds at the flow's parasitics. The detailed routing of r05 did not converge and was stopped. Run r06 (flow 8dc270d) spread the placement, stitched the chains one clock gate at a time, which halved the hold buffers, and held back M2 and M3 in global routing; its detailed routing was started at the end of the session and has no result here. There is no GDS and no whole sign-off run yet. Figures below come from the runs that the table names, with records in `runs/`; commit 56bccb0 adds a group-balance step to the tree that no flow run has used yet. Run r07, which is r06 with that step, was started at the end of the session and has no result here.
+**Status: not signed off.** Runs r05 and r06 (RTL 3d7e0e2) reached global routing with setup and hold met within a few picoseconds at the flow's parasitics. The detailed routing of r05 did not converge and was stopped. Run r06 (flow 8dc270d) spread the placement, stitched the chains one clock gate at a time, which halved the hold buffers, and held back M2 and M3 in global routing; its detailed routing was started at the end of the session and has no result here. There is no GDS and no whole sign-off run yet. Figures below come from the runs that the table names, with records in `runs/`; commit 56bccb0 adds a group-balance step to the tree that no flow run has used yet. Run r07, which is r06 with that step, was started at the end of the session; its tree has the core_clk group means 6.7 ps apart, setup +0.40 ps and hold +8.7 ps (`runs/r07_group_balance.rst`), and it has not been routed.
 
 ## RTL freeze
 

@@ -16,5 +16,6 @@ Every run below was made with the flow at 8 threads. Timing is at the slow corne
 | r06 | same | clock tree and repair | -0.06 | -0.0001 | not read | +4.3 (10 ps margin) | | | 83,993 | 12,626 | r06_spread_and_stitch.rst |
 | r06 | same | global route and repair | -1.0 | -0.004 | not read | +7.2 | 0 | | 91,246 | 12,877 | r06_spread_and_stitch.rst |
 | r06 | same | detailed route, first pass to 80% (unfinished at the end of the session) | | | | | | 12,270 router violations at 80% | | | r06_spread_and_stitch.rst |
+| r07 | 3d7e0e2 RTL, flow 56bccb0 | clock tree with group balance, and repair | +0.40 | | not read | +8.7 (10 ps margin) | | | | | r07_group_balance.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
