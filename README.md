@@ -6,7 +6,7 @@ SMW takes store vectors from the execute stage of a vector DSP core, merges them
 
 The picture is the placed design of run r05: the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left, over the placement density. The same map after the tree and global routing is `runs/r05_density.png`.
 
-**Status: not signed off.** Runs r05 and r06 (RTL 3d7e0e2) reached global routing with setup and hold met within a few picoseconds at the flow's parasitics. The detailed routing of r05 did not converge and was stopped. Run r06 (flow 8dc270d) spread the placement, stitched the chains one clock gate at a time, which halved the hold buffers, and held back M2 and M3 in global routing; its detailed routing was started at the end of the session and has no result here. There is no GDS and no whole sign-off run yet. Figures below come from the runs that the table names, with records in `runs/`; commit 56bccb0 adds a group-balance step to the tree that no flow run has used yet. Run r07, which is r06 with that step, was started at the end of the session; its tree has the core_clk group means 6.7 ps apart, setup +0.40 ps and hold +8.7 ps (`runs/r07_group_balance.rst`), and it has not been routed.
+**Status: not signed off.** Runs r05 and r06 (RTL 3d7e0e2) reached global routing with setup and hold met within a few picoseconds at the flow's parasitics. The detailed routing of r05 did not converge and was stopped. Run r06 (flow 8dc270d) spread the placement, stitched the chains one clock gate at a time, which halved the hold buffers, and held back M2 and M3 in global routing; its detailed routing was started at the end of the session and has no result here. There is no GDS and no whole sign-off run yet. Figures below come from the runs that the table names, with records in `runs/`; commit 56bccb0 adds a group-balance step to the tree. Run r07, which is r06 with that step, was started at the end of the session; its tree has the core_clk group means 6.7 ps apart, setup +0.40 ps and hold +8.7 ps (`runs/r07_group_balance.rst`), and it has not been routed.
 
 ## RTL freeze
 
@@ -32,7 +32,7 @@ The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a re
 | utilization | 54% with taps and macros at RTL freeze | 53.7% placed; 58.6% after the tree and hold repair | r05 | met at freeze |
 | size | about 50,000 instances before scan (estimate) | 76,307 | r01 | planned size corrected |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; one survivor proved equivalent | signoff mutants on 3d7e0e2, `make formal` | met |
-| clock groups | group means within the 30 ps skew allowance | r05: 13.4 ps (core), 13.8 ps (fabric) at SS; r06: 31.6 ps (core), 8.6 ps; 7.4 ps on a copy of r06 with the balance step | r05, r06 tree databases, `scripts/clock_report.tcl` | open (the balance step has not run in a flow run) |
+| clock groups | group means within the 30 ps skew allowance | r05: 13.4 ps (core), 13.8 ps (fabric) at SS; r06: 31.6 ps (core), 8.6 ps; r07 with the balance step: 6.7 ps (core) by the step's own count, 8.6 ps | r05, r06, r07 tree databases | open until routed |
 | routing | no overflow, no router violation | no overflow at global route in r05 and r06; r05 detailed route stopped after its first pass with 32,354 violations; r06 detailed route not finished | r05, r06 | open |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | signoff coverage on 3d7e0e2 | met |
 
@@ -62,7 +62,7 @@ The own checks that `make signoff` runs through `scripts/open_item.sh` are the S
 Every miss is listed in `signoff/pending` with its figure. In short:
 
 - Detailed routing of r05 ended its first pass with 32,354 violations (mostly M2) after 67 minutes and was stopped during its second pass (`runs/r05_tree_and_route.rst`). Run r06 took the three fixes that this called for and met timing at global route with no overflow (`runs/r06_spread_and_stitch.rst`), but its detailed routing has no result yet. So there is no GDS, no extraction and no whole sign-off run, and hold and setup on extracted parasitics, IR, power, DRC, LVS and the hand-off views are not measured.
-- The four core_clk group trees of r06 spread 31.6 ps, above the 30 ps allowance. The balance step of commit 56bccb0 brings a copy of that tree to 7.4 ps, but no flow run has used it yet.
+- The four core_clk group trees of r06 spread 31.6 ps, above the 30 ps allowance. The balance step of commit 56bccb0 brings them to 6.7 ps in r07, whose clock report has not been run and which has not been routed.
 - `make signoff` has not yet been run to its end, so the own checks have run only on the tree databases of r05 and r06; clock slew, shift IR and the clock report with extracted parasitics have not run.
 - The floorplan check holds utilization to 54% within one point on every database. After the tree and hold repair r05 reads 58.6%, so the check fails there; the outline was sized at RTL freeze on the placed design (53.7%).
 - One control mutant survives beyond the proved one (18 of 20, above the bar of 14): it keeps the core side in reset five cycles less after a core-only reset, which still meets the reset rules of the interface specification, so no port-level test can tell it apart. No proof of that has been made.
