@@ -65,7 +65,7 @@ $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk
 ROUTE_SETTINGS = NUM_CORES=12
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/late.mk,$(ROUTE_SETTINGS)))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/late.mk flow/layer_rc.tcl \
-  flow/eco.tcl $(SDC_FILES) $(MODE_SCRIPTS)))
+  flow/eco.tcl flow/clock_slew.tcl $(SDC_FILES) $(MODE_SCRIPTS)))
 
 $(STAMPS)/synth: sram_libs
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.odb

@@ -2,22 +2,28 @@
 #
 # Sourced as the flow's POST_DENSITY_FILL_TCL hook. The density-fill step
 # loads 5_route.odb and, with metal fill off on this platform, only copies it
-# to 6_1_fill.odb; this script then swaps cells for faster or slower
-# threshold-voltage flavours and writes 6_1_fill.odb itself, which the final
-# report reads.
+# to 6_1_fill.odb; this script then changes the database in two rounds and
+# writes 6_1_fill.odb itself, which the final report reads.
 #
-# ASAP7's flavours of one cell share their layout but for the threshold
-# implant, so a swap moves no pin and needs no new routing, and the database
-# stays as routed. A repair that sized, buffered or moved cells would need
-# the detailed router again, and one router pass over this design takes about
-# an hour (run r07).
+# 1. Clock pin slew (flow/clock_slew.tcl), off (::eco_clock_slew below):
+#    clock nets whose sinks see a slow edge are split by a new buffer, and
+#    these nets are routed again (incremental global route, then the
+#    detailed router on the whole database with every other wire kept); the
+#    result would be 6_0_eco_clock.odb. On r08 the router went through the
+#    whole design again at the pace of a full route.
+# 2. Threshold-voltage swaps: cells take faster or slower flavours. ASAP7's
+#    flavours of one cell share their layout but for the threshold implant,
+#    so a swap moves no pin and needs no new routing. A repair that sized,
+#    buffered or moved cells would need the detailed router again, and one
+#    router pass over this design takes half an hour or more (runs r07, r08).
 #
-# The swaps are chosen in a session of their own (this script again, with
-# ECO_ANALYSIS set), on parasitics extracted and read for each corner, and
-# written to 6_eco_swaps.tcl; the hook then applies them to the database as
-# loaded. Extraction rewrites the wiring that it reads, and a database written
-# after it had three times the routing violations of its input (r07), so the
-# database that is written never sees an extraction.
+# Each round's changes are chosen in an analysis session of its own (this
+# script again, with ECO_ANALYSIS set to clock or swap), on parasitics
+# extracted and read for each corner, and written as a Tcl file
+# (6_eco_clock.tcl, 6_eco_swaps.tcl); the hook then makes them on the
+# database as loaded. Extraction rewrites the wiring that it reads, and a
+# database written after it had three times the routing violations of its
+# input (r07), so the database that is written never sees an extraction.
 
 set eco_script [file normalize [info script]]
 
@@ -70,11 +76,107 @@ proc eco_vt_count { } {
   return $counts
 }
 
+# CLOCK PIN SLEW
+# The first round splits the clock nets whose sinks see a slow edge
+# (flow/clock_slew.tcl), chosen in an analysis session on extracted
+# parasitics at the slow corner, and routes the changed nets again on the
+# routed database: the fillers are taken out, only the new and moved buffers
+# are legalized, the changed nets lose their wires and get new global and
+# detailed routes, and the fillers go back.
+#
+# The round is off. On r08 the detailed router, started on the routed
+# database with 65 nets changed, went through the whole design again: its
+# first pass had reached 10% after 8 min 20 s at 8 threads, the pace of a
+# full route (2 h 33 min at 12 threads), and the run was stopped. The split
+# belongs in the tree stage, before routing (runs/r08_route_and_signoff.rst).
+set ::eco_clock_slew 0
+set ::eco_clock_target 55.0
+
+proc eco_clock_route { edits } {
+  set block [ord::get_db_block]
+  set in [open $edits]
+  set count [regexp -all -line {^clock_slew::edit } [read $in]]
+  close $in
+  if { $count == 0 } {
+    eco_log "clock slew: no clock net to split"
+    return
+  }
+  remove_fillers
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  source $edits
+  detailed_placement
+  foreach inst $held {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  set nets [lsort -unique $::clock_slew::touched]
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  eco_log "clock slew: [llength $::clock_slew::made] buffers added, [llength $nets] nets to route again"
+  global_route -end_incremental
+  # Started again on its own wiring, the router can stop with DRT-1231 on a
+  # pin whose wire ends in a via just past a worker's edge, on a net that was
+  # not touched (runs/r07_pass0_analysis.rst). That net loses its wires too,
+  # keeps its guide, and the router runs again, at most four times.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_clock_drc.rpt \
+      -droute_end_iter 64 -verbose 1 } message]
+    if { !$failed } {
+      break
+    }
+    if { $attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+      error "ECO: the detailed router stopped: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "ECO: the detailed router stopped on $pin_name, which is not in the design: $message"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
+    eco_log "clock slew: router attempt $attempt stopped on $pin_name; [$net getName] is routed again"
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if { ![design_is_routed] } {
+    error "ECO: the design has unrouted nets after the clock edits"
+  }
+}
+
 if { ![info exists ::env(ECO_ANALYSIS)] } {
+  set swap_db 5_route.odb
+  if { $::eco_clock_slew } {
+    set edits $::env(RESULTS_DIR)/6_eco_clock.tcl
+    file delete $edits
+    exec env ECO_ANALYSIS=clock ECO_DB=5_route.odb $::env(OPENROAD_EXE) -no_init -no_splash \
+      -threads $::env(NUM_CORES) -exit $eco_script >@ stdout 2>@ stderr
+    source $::env(FLOW_DIR)/clock_slew.tcl
+    eco_clock_route [readable_swaps $edits]
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_clock.odb
+    set swap_db 6_0_eco_clock.odb
+  }
+
   set swaps $::env(RESULTS_DIR)/6_eco_swaps.tcl
   file delete $swaps
-  exec env ECO_ANALYSIS=1 $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
-    -exit $eco_script >@ stdout 2>@ stderr
+  exec env ECO_ANALYSIS=swap ECO_DB=$swap_db $::env(OPENROAD_EXE) -no_init -no_splash \
+    -threads $::env(NUM_CORES) -exit $eco_script >@ stdout 2>@ stderr
   source [readable_swaps $swaps]
   if { ![design_is_routed] } {
     error "ECO: the design has unrouted nets after the swaps"
@@ -83,18 +185,27 @@ if { ![info exists ::env(ECO_ANALYSIS)] } {
   return
 }
 
-# ANALYSIS SESSION
+# ANALYSIS SESSIONS
 # The functional constraints are read afresh once the parasitics are in, so
 # that the port budgets count from this database's mean clock arrival, as at
 # sign-off, and not from the register that the tree stage chose.
 source $::env(SCRIPTS_DIR)/load.tcl
 close [open $::env(RESULTS_DIR)/6_eco_empty.sdc w]
-load_design 5_route.odb 6_eco_empty.sdc
+load_design $::env(ECO_DB) 6_eco_empty.sdc
 set ::eco_swaps {}
 
 eco_extract before
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/smw_func.sdc
+set_propagated_clock [all_clocks]
+
+if { $::env(ECO_ANALYSIS) eq "clock" } {
+  source $::env(FLOW_DIR)/clock_slew.tcl
+  # One round: the new nets have no parasitics until they are routed.
+  clock_slew::repair $::eco_clock_target 1 {} eco
+  clock_slew::write $::env(RESULTS_DIR)/6_eco_clock.tcl
+  exit
+}
 eco_report before
 set hold_before {}
 foreach corner {slow fast} {
@@ -243,16 +354,29 @@ proc eco_hold_candidate { endpoint_name } {
   return ""
 }
 
+# The endpoints within margin ps of a hold miss, read as pin slacks: after
+# the swaps, reading a path end of find_timing_paths at min aborted OpenSTA
+# (r08, in Properties::getProperty), as reading a hold path's points did (r07).
+proc eco_hold_ends { margin } {
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if { [string is double -strict $slack] && $slack < $margin } {
+      lappend ends [get_full_name $pin]
+    }
+  }
+  return $ends
+}
+
 set slowed 0
 for { set pass 1 } { $pass <= 8 } { incr pass } {
-  set ends [find_timing_paths -corner fast -path_delay min -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 2]
+  set ends [eco_hold_ends 2.0]
   if { [llength $ends] == 0 } {
     break
   }
   set todo [dict create]
   foreach end $ends {
-    set candidate [eco_hold_candidate [get_full_name [get_property $end endpoint]]]
+    set candidate [eco_hold_candidate $end]
     if { $candidate ne "" } {
       dict set todo {*}$candidate
     }
@@ -277,7 +401,6 @@ eco_log "$slowed cells given a slower flavour"
 eco_log "cells by flavour after: [eco_vt_count]"
 eco_extract after
 eco_report after
-report_checks -corner fast -path_delay min -group_path_count 2 -fields {slew cap} -digits 1
 
 foreach corner {slow fast} before $hold_before {
   set after [lindex [eco_slack $corner min] 0]

@@ -114,7 +114,8 @@ own_floorplan:
 
 own_clock_slew:
 	$(OPEN_ITEM) clock_slew env RESULTS_DIR=$(abspath $(RESULTS)) ODB=$(abspath $(FINAL_DB)) \
-	  SPEF=$(abspath $(FINAL_SPEF)) $(OPENROAD) scripts/check_clock_slew.tcl
+	  SPEF=$(abspath $(FINAL_SPEF)) EXTRA_SDC=$(abspath constraints/smw_clock_target.sdc) \
+	  $(OPENROAD) scripts/check_clock_slew.tcl
 
 own_shift_ir:
 	$(OPEN_ITEM) shift_ir env RESULTS_DIR=$(abspath $(RESULTS)) SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)/full) \

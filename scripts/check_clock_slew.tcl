@@ -11,6 +11,7 @@ file mkdir $out
 # neither constraints nor delay calculation mix between them.
 if {![info exists ::env(SLEW_MODE)]} {
   set failed {}
+  set measured 0
   foreach mode [setting MODES "func shift"] {
     foreach corner [setting CORNERS "slow fast"] {
       set ::env(SLEW_MODE) $mode
@@ -26,11 +27,16 @@ if {![info exists ::env(SLEW_MODE)]} {
       puts "$mode $corner: $verdict"
       if {$status != 0 || ![string match "*: PASS*" $verdict] && ![string match "*: N/A*" $verdict]} {
         lappend failed "$mode/$corner"
+      } elseif {[string match "*: PASS*" $verdict]} {
+        incr measured
       }
     }
   }
   if {[llength $failed] > 0} {
     fail "clock slew over its limit or not measured in [join $failed {, }]"
+  }
+  if {$measured == 0} {
+    fail "no mode's constraints set a clock-path transition limit, so nothing was measured"
   }
   puts "check_clock_slew: PASS"
   exit 0
