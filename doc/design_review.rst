@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began. Concret
      - high
      - Holding each mode to 2.4% of its own power is looser than 3% at 1.25 times the larger mode's power. Shift at 8 mW reading 1.2% would pass, yet reads 7.7% when scaled to a 51 mW peak.
      - Each mode is held to 2.4% x its power / peak. The sign-off configuration tightens ``ir_drop_pct`` once both powers are measured.
-     - Both powers measured on r07: func 58.9 mW (sign-off, the peak), shift 11.2 mW (own script). Func is the peak, so sign-off's 2.4% stands unchanged for it; shift is held to 0.457% by the own script. Both modes fail their limits on r07 (func 2.72% and 3.01%, shift 0.458% and 0.562%) and are listed open. The drop was read by level: the bumps (five VDD and four VSS where the plan has six of each), M2 rails fed from one side where pdngen had dropped 92 VSS stacks at a macro halo, and M1 at the keep-out edge. With six bumps a rail, wider M8 and M9 straps and M5 at 3.6 um, r07's database rebuilt with the new grid reads 1.44% and 1.37% in func at sign-off and 0.323% and 0.298% in shift (trial, not yet a flow run). The shift IR script fails on its committed single-bump input.
+     - Both powers measured on r07: func 58.9 mW (sign-off, the peak), shift 11.2 mW (own script). Func is the peak, so sign-off's 2.4% stands unchanged for it; shift is held to 0.457% by the own script. Both modes fail their limits on r07 (func 2.72% and 3.01%, shift 0.458% and 0.562%) and are listed open. The drop was read by level: the bumps (five VDD and four VSS where the plan has six of each), M2 rails fed from one side where pdngen had dropped 92 VSS stacks at a macro halo, and M1 at the keep-out edge. With six bumps a rail, wider M8 and M9 straps and M5 at 3.6 um, r07's database rebuilt with the new grid reads 1.44% and 1.37% in func at sign-off and 0.323% and 0.298% in shift (trial, not yet a flow run). The shift IR script fails on its committed single-bump input. On r08 (routed, sign-off's run): func 53.4 mW with 1.82% and 1.28% (pass), shift 10.7 mW with 0.627% on VDD against 0.480% (open) and 0.254% on VSS.
    * - R9
      - medium
      - Groups within 10% allow 3,128 against 2,872 flops, whose chains are 782 and 718, 8.9% apart against the 5% chain rule. Assignment by stream leaves a group 17% short at three streams.
@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work began. Concret
      - high
      - The two phase counters, one on each pin clock, could leave reset on different edges, and no phase was defined at the block boundary. The two domains could then shift different groups on the same edge.
      - ``scan_phase[1:0]`` is an input from the test controller, registered on each pin's clock and timed against ``scan_clk`` in shift mode.
-     - Scan shift simulation through all 16 chains of the placed and the tree database of r05 (passes). Shift timing of the r05 placement with the shift constraints: +749.6 ps setup. On r07: the shift simulation through all 16 chains of the final netlist passes; sign-off's shift timing meets setup and misses hold and removal (listed open).
+     - Scan shift simulation through all 16 chains of the placed and the tree database of r05 (passes). Shift timing of the r05 placement with the shift constraints: +749.6 ps setup. On r07: the shift simulation through all 16 chains of the final netlist passes; sign-off's shift timing meets setup and misses hold and removal (listed open). On r08: the shift simulation through all 16 chains of the final netlist passes; sign-off's shift timing meets setup (+117.7 ps at SS) and removal, and misses hold on one scan input path, scan_in[8] to its first flop, by 8.8 ps at SS (listed open).
    * - S5
      - medium
      - With an announcement in each cycle, decisions took all the response slots, and a held load whose release had fallen due was never answered.

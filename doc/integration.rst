@@ -1,9 +1,9 @@
 SMW integration
 ===============
 
-SMW is delivered to the chip as one hard block, ``smw_top``. It is a flat ASAP7 layout of 84,355 placed cells (r07) and 14 register-file macros, with its pins on the west, north and east edges, its supply on M8 and M9, and a 20 x 20 um keep-out that stays open on M1 to M7 for the chip's process and voltage monitor. The chip team takes the block from the views listed below and from nothing else. Behaviour at the ports is given in the SMW interface, and the design itself in the SMW specification.
+SMW is delivered to the chip as one hard block, ``smw_top``. It is a flat ASAP7 layout of 85,420 placed cells (r08) and 14 register-file macros, with its pins on the west, north and east edges, its supply on M8 and M9, and a 20 x 20 um keep-out that stays open on M1 to M7 for the chip's process and voltage monitor. The chip team takes the block from the views listed below and from nothing else. Behaviour at the ports is given in the SMW interface, and the design itself in the SMW specification.
 
-The block is not signed off. Figures here come from run r07, the first run taken to GDS and through a whole sign-off run, and every figure that names r07 may change with the final run. The views are rebuilt from the final database by ``make handoff``.
+The block is not signed off. Figures here come from run r08, routed to zero router violations and taken through a whole sign-off run, or from r07 where they name it; every figure may change with the final run. The views are rebuilt from the final database by ``make handoff``.
 
 Views
 -----
@@ -157,7 +157,7 @@ A load therefore takes 964 group shifts, 9.64 us at 100 MHz a group (r07). 31 fl
 Power
 -----
 
-Power at TT with the bench workload is 58.9 mW in func (clock 18.4 mW, register files 13.4 mW, leakage 0.14 mW), which is the peak, and 11.2 mW in shift (r07). The static drop maps are drawn with each mode scaled to 1.25 times the peak, 73.6 mW, for the chip's grid planning. At the measured power the drop at the bumps is 2.72% on VDD and 3.01% on VSS in func, against the specification's 2.4%, and 0.458% on VDD and 0.562% on VSS in shift (r07). The grid and bumps of r08 read 1.44% and 1.37% in func and 0.323% and 0.298% in shift on r07's database rebuilt with them, a trial that the final run replaces.
+Power at TT with the bench workload is 53.4 mW in func (r08: register files 13.5 mW, the clock tree's own cells 11.3 mW, leakage 0.13 mW), which is the peak; r07 measured 11.2 mW in shift. The static drop maps are drawn with each mode scaled to 1.25 times the peak for the chip's grid planning. At the measured power the drop at the bumps is 1.82% on VDD and 1.28% on VSS in func (r08), within the specification's 2.4%.
 
 Estimates
 ---------
@@ -171,12 +171,9 @@ These figures rest on estimates and must be read as such:
 Open items
 ----------
 
-The run that delivers the final views must close or carry these, as r07 left them:
+The run that delivers the final views must close or carry these, as r08 left them:
 
-* Routing stops after the router's first pass, and 14,180 violations remain in the database. DRC (175 markers on the windows drawn) and LVS (1,290 shorts) find them again.
-* Hold misses in func (-43.8 ps at SS, -32.0 ps at FF, 334 to 345 endpoints from the result inputs) and in shift (-97.5 ps at SS), with removal misses at the core reset synchronizer.
-* Four reset-gated outputs, ``lhz_rsp_valid`` first, miss their output budget at SS by up to 42.0 ps.
-* The static drop is over its limit on both rails in func, and slightly over in shift.
-* Clock-pin slew reaches 87.0 ps at TT on 10 register clock pins against 60 ps, and 89 signal pins are over 0.32 ns at SS.
-* The proof of the final netlist against the RTL leaves 74 registers and 72 macro inputs unproved.
-* The pin order is chosen by the pin placer and was not fixed, so the final run can move pins and the pin table must then be renewed.
+* Clock-pin slew reaches 151.7 ps at TT on 106 of 15,488 clock pins against 60 ps, and the core clock's port registers spread 59.6 ps from their mean against 47.2 ps, so the port budgets in the models carry that skew.
+* One shift hold path, ``scan_in[8]`` to the first flop of its chain, misses by 8.8 ps at SS (4.2 ps at FF).
+* ``u_close_queue.rgray_q[3]``, the source register of a synchronizer, is the last flop of scan chain 15 and reaches ``scan_out[15]``.
+* The pin order is the top level's, but the pins' positions came from run r08's pin placement, and the pin table must be renewed from the final run.

@@ -76,9 +76,14 @@ def main():
     judged = [path for path, digest in inputs.items() if digest == odb_hash]
     if not judged:
         fail(f"the signoff run in {args.signoff} did not judge {args.odb} (sha256 {odb_hash[:12]})")
-    for name in sorted(os.listdir(args.sram_libs)):
-        if not name.endswith(".lib"):
-            continue
+    # The folder also holds the flow's run-time copies of the sequential cell
+    # views (scripts/make_icg_libs.py), which sign-off makes for itself; only
+    # the register files' views are the macros' own.
+    macro_libs = [name for name in sorted(os.listdir(args.sram_libs))
+                  if name.startswith("fakeregfile") and name.endswith(".lib")]
+    if not macro_libs:
+        fail(f"no register-file Liberty view in {args.sram_libs}")
+    for name in macro_libs:
         recorded = [digest for path, digest in inputs.items() if os.path.basename(path) == name]
         if not recorded:
             fail(f"the signoff run did not read a {name}")
