@@ -91,6 +91,11 @@ The func drop halved against r07 (2.72% and 3.01%) with the 3 x 4 bump array and
 
 Own checks on the final database (``make own_checks`` with this run's folders): SLVT share 6.80% (5,806 of 85,420), hold buffers 4.43% of cell area, scan groups and chains 0.1% apart, floorplan 53.8% placed and 57.4% on the final database (reported), clock-tree group means 9.3 ps (core) and 12.0 ps (fabric) apart, and the shift simulation through all 16 chains of the final netlist pass. The clock-slew check, now given the flow's 55 ps target at SS over every tree pin, fails with 686 pins over (122 at FF), worst 161.5 ps at ``u_drain.response_valid_q/CLK``; before this change it passed on four N/A verdicts, because no mode's constraints set a clock-path limit, and it now fails in that case.
 
+Hand-off views
+--------------
+
+``make handoff`` with this run's folders built every view from the final database and the sign-off run above (which its README states, with the verdict FAIL): GDS, the netlist with and without physical cells, SPEF at SS, TT and FF, the SDC of each mode, the LEF abstract (1,065 signal pins: 330 west, 89 north, 646 east), Liberty models of func and shift at SS, TT and FF (1,067 ports each), the bump map (``r08_bumps.png``) and the IR maps. The pin table ``scripts/handoff/smw_top.boundary`` was renewed from this database (``make handoff_table HANDOFF_RUN="run r08"``). The view check passes, and fails on its bad input. One fault was found and fixed on the way: the check that the sign-off run read the macro views looked for every Liberty file in the macro folder, which since r08 also holds the flow's copies of the sequential cell views; it now reads the register files' views only.
+
 What the next run takes
 -----------------------
 

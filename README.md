@@ -11,6 +11,7 @@ The picture is the routed design of run r08 (signal and clock wiring, supply gri
 - The detailed router ran to zero violations in seven passes (2 h 33 min at 12 threads); sign-off's routing, DRC (64 of 320 windows drawn) and LVS pass.
 - Func setup and hold pass at every corner after the threshold-swap ECO (52 cells to SLVT, 2 slowed); the flow's mode sessions on the final parasitics agree with sign-off to 0.1 ps.
 - Static IR in func 1.82% on VDD and 1.28% on VSS against 2.4% (bump array 3 x 4, the new grid).
+- `make handoff` built every view from r08's final database and its sign-off run (GDS, netlists, SPEF at SS, TT and FF, each mode's SDC, the LEF abstract with the pin table renewed from r08, Liberty models of both modes at three corners, IR and bump maps), and the view check passes and fails on its bad input (`runs/r08_bumps.png`, `runs/r08_ir_*.png`).
 - Sign-off's rtl check passes on the final netlist (every register kept by synthesis); 22 of 49,388 compare points rest on 20,000 random cycles rather than a proof, as the check notes.
 
 Open, each with its cause (`signoff/pending`, `runs/r08_route_and_signoff.rst`): clock-pin slew (151.7 ps at TT on 106 pins) and core_clk port-register skew (59.6 ps against 47.2 ps); one shift hold path, scan_in[8] to its first flop (-8.8 ps at SS), which the ECO does not repair because it repairs the functional mode only; a crossing whose source register ended up last on scan chain 15; and the shift-mode drop on VDD (0.627% against 0.480%).
