@@ -96,6 +96,11 @@ Hand-off views
 
 ``make handoff`` with this run's folders built every view from the final database and the sign-off run above (which its README states, with the verdict FAIL): GDS, the netlist with and without physical cells, SPEF at SS, TT and FF, the SDC of each mode, the LEF abstract (1,065 signal pins: 330 west, 89 north, 646 east), Liberty models of func and shift at SS, TT and FF (1,067 ports each), the bump map (``r08_bumps.png``) and the IR maps. The pin table ``scripts/handoff/smw_top.boundary`` was renewed from this database (``make handoff_table HANDOFF_RUN="run r08"``). The view check passes, and fails on its bad input. One fault was found and fixed on the way: the check that the sign-off run read the macro views looked for every Liberty file in the macro folder, which since r08 also holds the flow's copies of the sequential cell views; it now reads the register files' views only.
 
+Bad inputs
+----------
+
+``make own_bad_inputs`` on this run's folders: every own check fails on its bad input for its reason, except that the shift IR check on its single-bump input failed first on drawing its map (the feed point lies under no pad of the 50 um array, a check that the readable maps brought in the previous session) and so not for the reason that the test asks for. The check now draws every map, gives the drop verdict, and then fails on a map that could not be drawn, so the drop reason comes first. Re-run on its bad input it fails with 'a rail drops more than its limit' and then the map's message, and the two bad inputs after it in the recipe (the crossed scan chain in the shift simulation, the slow group gate in the clock report) fail for their reasons.
+
 What the next run takes
 -----------------------
 

@@ -205,6 +205,7 @@ puts $report [format "register clock pins: %d at 100 MHz, %d at 400 MHz" [dict g
 puts $report ""
 puts $report [format "%-6s %-4s %10s %9s %9s %14s  %s" mode rail power_mw drop_mv drop_pct limit_pct verdict]
 set failed 0
+set map_errors {}
 foreach mode {func shift} {
   set mode_mw [set ${mode}_mw]
   set scale [expr {$peak_factor * $peak_mw / $mode_mw}]
@@ -231,7 +232,8 @@ foreach mode {func shift} {
     if {[catch {exec $python $project/scripts/ir_map.py $voltages $out/ir_${mode}_$net.png --net $net \
                   --mode $mode --supply $supply --die {*}$die_um --sources $fragment --scale $scale \
                   --limit-pct $limit_at_peak_pct --power-mw [expr {$peak_factor * $peak_mw}]} message]} {
-      fail $message
+      # A map that cannot be drawn fails the check, after the drop verdict.
+      lappend map_errors $message
     }
     set drop_mv [expr {$peak_mv / $scale}]
     set drop_pct [expr {$peak_pct / $scale}]
@@ -250,6 +252,9 @@ set summary [open $out/shift_power_ir.rpt]
 puts [read $summary]
 close $summary
 if {$failed} {
-  fail "a rail drops more than its limit"
+  fail "a rail drops more than its limit[expr {[llength $map_errors] ? "; and [join $map_errors {; }]" : ""}]"
+}
+if {[llength $map_errors] > 0} {
+  fail [join $map_errors "; "]
 }
 puts "shift_power_ir: PASS"
