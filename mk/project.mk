@@ -46,11 +46,12 @@ checks: $(PLACED_DB)
 	  && grep -q 'chain_5_stray is in group 2' build/check_scan_bad.log
 
 # CONTINUOUS INTEGRATION
-# Placement takes about 35 minutes and keeps only one or two of its eight
-# threads busy, so the RTL checks run beside it, as one signoff run on six
-# jobs (8 + 6 + the four-state run make the 15 cores of the CI machine). The
-# flow gets a make of its own at -j1, because ORFS is handed several goals at
-# once and would run them side by side under a parallel make.
+# Synthesis, floorplan and placement take about 22 minutes and keep only one
+# or two of their eight threads busy, so the RTL checks run beside them, as
+# one signoff run on six jobs (8 + 6 + the four-state run make the 15 cores of
+# the CI machine). The flow gets a make of its own at -j1, because ORFS is
+# handed several goals at once and would run them side by side under a
+# parallel make.
 CI_MAKE = $(MAKE) --no-print-directory --output-sync=line
 CI_JOBS = 6
 
@@ -60,8 +61,12 @@ rtl_checks:
 	signoff run signoff/smw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/rtl_checks
 
+# ORFS's metric reports are skipped in CI, which saves about five minutes.
+# They only write reports: r09's floorplan and placement databases came out
+# byte for byte the same without them. Nothing in CI reads the stage 2 and 3
+# reports that are then missing.
 ci_place:
-	$(MAKE) --no-print-directory -j1 NUM_CORES=8 place
+	$(MAKE) --no-print-directory -j1 NUM_CORES=8 SKIP_REPORT_METRICS=1 place
 
 ci:
 	$(CI_MAKE) -j 3 SIGNOFF_JOBS=$(CI_JOBS) rtl_checks fourstate ci_place
