@@ -74,32 +74,30 @@ if { $repair ne "none" } {
   if { $repair eq "setup_hold" } {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
   }
-  # In shift, registers that an input port reaches within 30 ps of a hold
-  # miss are repaired with 20 ps more margin. Input wires run from the die
-  # edge, and their routed delay came out shorter than estimated: in run r08
-  # scan_in[8] to its chain's first flop went from +8.4 ps at global route
-  # to -8.8 ps at sign-off, and in r09 m_axi_bid[0] and fabric_rst_n reached
-  # -7.4 ps at FF through input buffers already at the slowest flavour.
-  # Macros are left out, because margin on a macro's clock pin covers every
-  # path into it (1,236 hold buffers against 704 in a trial on r09's tree).
-  set chain_heads {}
+  # In shift, input ports whose paths end within 30 ps of a hold miss are
+  # repaired with 20 ps more margin, as an earlier minimum input delay for
+  # the repair alone. Input wires run from the die edge, and their routed
+  # delay came out shorter than estimated: in run r08 scan_in[8] to its
+  # chain's first flop went from +8.4 ps at global route to -8.8 ps at
+  # sign-off, and in r09 m_axi_bid[0], fabric_rst_n and m_axi_awready (into
+  # a line store macro's read enable) reached -7.4 ps at FF. On r09's tree
+  # this repair took 638 hold buffers (186 without the margin); a margin on
+  # the capture clock pins, which covers every path into a macro, took 1,236.
+  set early_inputs {}
   if { $mode eq "shift" } {
     foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
-        -group_path_count 10000 -endpoint_path_count 1 -slack_max 30] {
-      set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-      set clock_pin [get_pins -quiet $register/CLK]
-      if { $clock_pin ne "" } {
-        lappend chain_heads $clock_pin
-      }
+        -group_path_count 10000 -endpoint_path_count 4 -unique_paths_to_endpoint -slack_max 30] {
+      lappend early_inputs [get_full_name [get_property $path startpoint]]
     }
-    puts "MODE: [llength $chain_heads] registers reached from inputs repaired with more hold margin"
-    if { [llength $chain_heads] > 0 } {
-      set_clock_uncertainty -hold [expr { $::env(MODE_SCAN_IN_UNCERTAINTY) }] $chain_heads
+    set early_inputs [lsort -unique $early_inputs]
+    puts "MODE: [llength $early_inputs] inputs repaired with more hold margin"
+    if { [llength $early_inputs] > 0 } {
+      set_input_delay {*}$::scan_outside -min [expr { -$::env(MODE_SCAN_IN_MARGIN) }] [get_ports $early_inputs]
     }
   }
   repair_timing -hold -hold_margin $margin -setup_margin 0
-  if { [llength $chain_heads] > 0 } {
-    unset_clock_uncertainty -hold $chain_heads
+  if { [llength $early_inputs] > 0 } {
+    set_input_delay {*}$::scan_outside -min 0 [get_ports $early_inputs]
   }
   detailed_placement
   check_placement
