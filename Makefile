@@ -93,9 +93,10 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # none, $(5) repair, $(6) report and log name, $(7) parasitics file
 MODE_HOLD_MARGIN ?= 10
 MODE_SCAN_IN_MARGIN ?= 20
+MODE_SHIFT_SETUP_MARGIN ?= 185
 mode_timing = rm -f $(REPORTS)/$(6).rpt && MODE=$(1) MODE_CORNER=$(2) MODE_IN=$(3) MODE_OUT=$(4) MODE_REPAIR=$(5) \
   MODE_SPEF=$(7) MODE_REPORT=$(abspath $(REPORTS))/$(6).rpt MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) \
-  MODE_SCAN_IN_MARGIN=$(MODE_SCAN_IN_MARGIN) \
+  MODE_SCAN_IN_MARGIN=$(MODE_SCAN_IN_MARGIN) MODE_SHIFT_SETUP_MARGIN=$(MODE_SHIFT_SETUP_MARGIN) \
   $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=$(6) run \
   && grep -q '^complete' $(REPORTS)/$(6).rpt
 

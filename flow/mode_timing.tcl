@@ -86,7 +86,7 @@ if { $repair ne "none" } {
   set early_inputs {}
   if { $mode eq "shift" } {
     foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
-        -group_path_count 10000 -endpoint_path_count 4 -unique_paths_to_endpoint -slack_max 30] {
+        -group_path_count 200000 -endpoint_path_count 4 -unique_paths_to_endpoint -slack_max 30] {
       lappend early_inputs [get_full_name [get_property $path startpoint]]
     }
     set early_inputs [lsort -unique $early_inputs]
@@ -95,7 +95,16 @@ if { $repair ne "none" } {
       set_input_delay {*}$::scan_outside -min [expr { -$::env(MODE_SCAN_IN_MARGIN) }] [get_ports $early_inputs]
     }
   }
-  repair_timing -hold -hold_margin $margin -setup_margin 0
+  # Shift's port-to-port paths (a reset into an output's gating) keep 425 ps
+  # of their 2.5 ns, and take about 1.7 times as long at SS as at FF. Hold
+  # buffers at FF must leave them 185 ps of setup slack there, or they fail
+  # at SS: the 20 ps margin took core_rst_n to evt_valid from 187 to 168 ps
+  # at FF and from +16 to -24 ps at SS, on r09's tree.
+  set setup_margin 0
+  if { $mode eq "shift" && $corner eq "fast" } {
+    set setup_margin $::env(MODE_SHIFT_SETUP_MARGIN)
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   if { [llength $early_inputs] > 0 } {
     set_input_delay {*}$::scan_outside -min 0 [get_ports $early_inputs]
   }
