@@ -9,9 +9,10 @@
 # Each such net is split: the loads that see a slow edge, and those that lie
 # nearer to them than to the driver, move to a new buffer placed at their
 # centre. Behind a buffer the new one is its sibling, driven from the same
-# net, so its loads are clocked about as before; behind a clock gate it
-# becomes a child of the net. Where every load is slow, the driver moves to
-# the loads instead.
+# net, so its loads are clocked about as before; where that net is a clock
+# gate's or a port's, it becomes a child of the net. Where every load is
+# slow, the driver moves to the loads instead. A clock gate or a port that
+# drives a slow net gets a buffer beside it for its far loads.
 #
 # The timing ECO of the final stage (flow/eco.tcl) chooses the edits in an
 # analysis session on extracted parasitics, writes them with
@@ -31,6 +32,14 @@ proc clock_slew::pin_slew {pin} {
     return 0.0
   }
   return $slew
+}
+
+proc clock_slew::iterm_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock_slew: the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [clock_slew::pin_slew $pin]
 }
 
 proc clock_slew::location {iterm} {
@@ -53,30 +62,26 @@ proc clock_slew::violators {target} {
     if {$sta_net eq ""} {
       error "clock_slew: the timer has no net [$net getName]"
     }
-    # Sign-off judges the registers' clock pins (15,488 in run r08: every
-    # register of both clocks, no macro). A macro's clock pin (25 fF) does
-    # not make a net a violator: splitting a net of macro pins alone does
-    # not lower their edge, which the macro's own transition limit holds.
-    # On a net that a register makes a violator, the macro pins are split
-    # with the rest. A tree buffer restores the edge, so its input counts only
-    # beyond twice the target: moving a buffer to its loads lengthens the
-    # net above it. A net that a port drives is left alone: its edge is the
-    # driving cell's that the constraints assume.
-    if {[$net getFirstOutput] eq "NULL"} {
-      continue
-    }
+    # Every pin of the tree counts at its own edge, macro clock pins and
+    # buffer inputs too, as the clock slew check on the final layout reads
+    # them. In run r09 the buffer inputs counted at half, and 75 of them
+    # stayed over 55 ps after routing.
     set worst 0.0
     set slews {}
     foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
       set slew [clock_slew::pin_slew $pin]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {[clock_slew::is_buffer [$iterm getInst]]} {
-        set slew [expr {$slew / 2.0}]
+      lappend slews [sta::sta_to_db_pin $pin] $slew
+      set worst [expr {max($worst, $slew)}]
+    }
+    # The driver's own pin counts too: with macro clock pins (25 fF each) on
+    # a net it can read 15 ps above every load.
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach port [get_ports -quiet -of_objects $sta_net] {
+        set worst [expr {max($worst, [clock_slew::pin_slew $port])}]
       }
-      lappend slews $iterm $slew
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        set worst [expr {max($worst, $slew)}]
-      }
+    } else {
+      set worst [expr {max($worst, [clock_slew::iterm_slew $driver])}]
     }
     if {$worst > $target} {
       lappend found [list $net $worst $slews]
@@ -102,6 +107,16 @@ proc clock_slew::is_buffer {inst} {
   return [expr {[string match {BUF*} $master] || [string match {CLK*} $master]}]
 }
 
+proc clock_slew::distance {iterm x y} {
+  lassign [clock_slew::location $iterm] lx ly
+  return [expr {abs($lx - $x) + abs($ly - $y)}]
+}
+
+proc clock_slew::driven_by_buffer {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [clock_slew::is_buffer [$driver getInst]]}]
+}
+
 # Splits one net; returns the new instance.
 proc clock_slew::split {net slews target tag} {
   set block [ord::get_db_block]
@@ -117,55 +132,120 @@ proc clock_slew::split {net slews target tag} {
     set dx [expr {([$box xMin] + [$box xMax]) / 2}]
     set dy [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  # Two centres: the driver and the centre of the slow loads; every load goes
-  # to the nearer one, and the second centre follows its loads.
-  set slow {}
   set loads {}
+  set slow {}
   foreach {iterm slew} $slews {
     lappend loads $iterm
     if {$slew > $target} {
       lappend slow $iterm
     }
   }
-  lassign [clock_slew::centre $slow] cx cy
-  for {set i 0} {$i < 5} {incr i} {
+  set worst [clock_slew::worst $slews]
+  variable made
+  set name "clock_slew_${tag}_[llength $made]"
+
+  # WEAK DRIVERS
+  # A clock gate (ICGx1) or a port cannot drive a long wire: in run r09 each
+  # group gate drove a buffer 35 um away at 132 ps. A buffer placed at the
+  # driver takes the loads that lie more than 5 um off, or all of them.
+  if {$driver_inst eq "" || ![clock_slew::is_buffer $driver_inst]} {
     set far {}
     foreach iterm $loads {
-      lassign [clock_slew::location $iterm] x y
-      if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+      if {[clock_slew::distance $iterm $dx $dy] > 5000} {
         lappend far $iterm
       }
     }
     if {[llength $far] == 0} {
-      set far $slow
+      if {[llength $loads] == 1 && [clock_slew::is_buffer [[lindex $loads 0] getInst]]} {
+        puts "clock_slew: [$net getName] left as it is, one buffer beside its driver"
+        return ""
+      }
+      set far $loads
     }
-    lassign [clock_slew::centre $far] cx cy
+    puts [format "clock_slew: %s (%.1f ps) split, %d of %d loads to a buffer at the driver" \
+      [$net getName] $worst [llength $far] [llength $loads]]
+    return [clock_slew::edit split $name BUFx12_ASAP7_75t_L [$net getName] [$net getName] \
+      [lmap iterm $far { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }] \
+      [expr {int($dx)}] [expr {int($dy)}]]
   }
-  set sibling [expr {$driver_inst ne "" && [clock_slew::is_buffer $driver_inst]}]
-  set worst [clock_slew::worst $slews]
-  # With every load on the slow side, a sibling would leave the driver with
-  # none: the driver moves to the loads' centre instead.
-  if {[llength $far] == [llength $loads]} {
-    if {!$sibling || [llength $loads] == 1 && [clock_slew::is_buffer [[lindex $loads 0] getInst]]} {
-      puts "clock_slew: [$net getName] left as it is, its loads lie together"
+
+  # BUFFERED NETS
+  # A buffer weaker than BUFx12 is first made a BUFx12, which keeps the tree
+  # as it is.
+  # The balance and delay buffers keep their size, which is their delay.
+  set master [[$driver_inst getMaster] getName]
+  if {[regexp {^BUFx([0-9]+)} $master -> drive] && $drive < 12
+      && ![regexp {^(clock_balance|delaybuf)_} [$driver_inst getName]]} {
+    puts [format "clock_slew: %s (%.1f ps), driver %s made a BUFx12" [$net getName] $worst $master]
+    return [clock_slew::edit resize [$driver_inst getName] BUFx12_ASAP7_75t_L]
+  }
+  if {[llength $slow] == 0} {
+    # Only the driver's pin is slow: the farther half of the loads goes.
+    if {[llength $loads] < 2} {
+      puts "clock_slew: [$net getName] left as it is, its driver has one load"
       return ""
     }
-    puts [format "clock_slew: %s (%.1f ps), driver moved" [$net getName] $worst]
-    return [clock_slew::edit move [$driver_inst getName] [expr {int($cx)}] [expr {int($cy)}]]
+    set by_distance [lsort -real -index 1 [lmap iterm $loads { list $iterm [clock_slew::distance $iterm $dx $dy] }]]
+    set far [lmap entry [lrange $by_distance [expr {[llength $loads] / 2}] end] { lindex $entry 0 }]
+    lassign [clock_slew::centre $far] cx cy
+  } else {
+    # Two centres: the driver and the centre of the slow loads; every load
+    # goes to the nearer one, and the second centre follows its loads.
+    lassign [clock_slew::centre $slow] cx cy
+    for {set i 0} {$i < 5} {incr i} {
+      set far {}
+      foreach iterm $loads {
+        if {[clock_slew::distance $iterm $cx $cy] < [clock_slew::distance $iterm $dx $dy]} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far] == 0} {
+        set far $slow
+      }
+      lassign [clock_slew::centre $far] cx cy
+    }
+  }
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+  # The new buffer is the driver's sibling, fed from the same net, so that
+  # its loads are clocked about as before; but a net that a clock gate or a
+  # port drives takes no further load, and the new buffer is then a child.
+  set sibling [clock_slew::driven_by_buffer $feed]
+  if {[llength $far] == [llength $loads]} {
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      set distance [clock_slew::distance $load $dx $dy]
+      if {![clock_slew::is_buffer [$load getInst]] && $distance < 5000
+          || [clock_slew::is_buffer [$load getInst]] && $distance < 30000} {
+        puts "clock_slew: [$net getName] left as it is, its one load lies near"
+        return ""
+      }
+    }
+    if {$sibling} {
+      # With every load on the slow side the driver moves to their centre.
+      puts [format "clock_slew: %s (%.1f ps), driver moved" [$net getName] $worst]
+      return [clock_slew::edit move [$driver_inst getName] [expr {int($cx)}] [expr {int($cy)}]]
+    }
   }
   if {$sibling} {
     set master [[$driver_inst getMaster] getName]
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set feed [$iterm getNet]
-      }
-    }
+    lassign [clock_slew::location [$feed getFirstOutput]] fx fy
   } else {
     set master BUFx12_ASAP7_75t_L
     set feed $net
+    set fx $dx
+    set fy $dy
   }
-  variable made
-  set name "clock_slew_${tag}_[llength $made]"
+  # Loads more than 30 um from the new buffer's own driver get it halfway,
+  # as a repeater: placed at the loads, its input wire was as slow as the
+  # net that it split, one level up in the next round.
+  if {abs($cx - $fx) + abs($cy - $fy) > 30000} {
+    set cx [expr {($cx + $fx) / 2.0}]
+    set cy [expr {($cy + $fy) / 2.0}]
+  }
   puts [format "clock_slew: %s (%.1f ps) split, %d of %d loads to a %s" [$net getName] $worst \
     [llength $far] [llength $loads] [expr {$sibling ? "sibling" : "child"}]]
   return [clock_slew::edit split $name $master [$feed getName] [$net getName] \
@@ -212,6 +292,21 @@ proc clock_slew::do_move {inst_name x y} {
     error "clock_slew: no instance $inst_name"
   }
   clock_slew::place $inst $x $y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  return $inst
+}
+
+proc clock_slew::do_resize {inst_name master_name} {
+  variable touched
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "clock_slew: no instance $inst_name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
       lappend touched [$iterm getNet]

@@ -55,8 +55,10 @@ proc group_mean {gate} {
 
 # insert_buffer stops with a segmentation fault on these nets, so the buffer
 # is put in by odb and takes over every load of the group gate.
+# The first buffer drives the group's tree and is a BUFx12; the later ones
+# only drive the next buffer beside the gate.
 proc add_root_buffer {gate round} {
-  add_gate_buffer [sta::sta_to_db_inst $gate] $round
+  add_gate_buffer [sta::sta_to_db_inst $gate] $round [expr {$round eq "first" ? "BUFx12_ASAP7_75t_L" : ""}]
 }
 
 proc add_gate_buffer {db_gate round {master ""}} {

@@ -81,17 +81,30 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 
 # CLOCK PIN SLEW
-# Clock nets whose sinks see more than 55 ps at the slow corner are split
-# (flow/clock_slew.tcl), so that sign-off's 60 ps at TT holds with margin
-# after routing. Placement parasitics give clock wires the platform's
-# 51 ohm/um, more than the routed tree has, so the target is not tightened.
+# Every pin of the tree must stay within the constraints' 55 ps at the slow
+# corner after routing (constraints/smw_clock_target.sdc). Clock nets over
+# 50 ps on placement parasitics are split (flow/clock_slew.tcl). The split
+# judges clock wires at the platform's resistance, not M5's: on r09's tree
+# those estimates lay within 8% of the final extraction for nine pins in ten,
+# while the M5 estimates that the tree stage had used missed 75 pins over
+# 55 ps after routing.
 source $::env(FLOW_DIR)/clock_slew.tcl
 set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-clock_slew::repair 55.0 3 {estimate_parasitics -placement} cts
+clock_slew::repair 50.0 10 {estimate_parasitics -placement} cts
+set_wire_rc -clock -layer M5
 detailed_placement
 
 source $::env(FLOW_DIR)/cts_balance.tcl
+
+# The balance moves clock gates up the tree, where their clock pins can lie
+# far from the driver (97 ps in run r09), so the nets are split again.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+clock_slew::repair 50.0 10 {estimate_parasitics -placement} bal
+set_wire_rc -clock -layer M5
+detailed_placement
 
 # PORT BUDGETS ON THE TREE
 # The port delays count from the mean clock arrival at the registers, which
