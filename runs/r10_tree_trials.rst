@@ -38,6 +38,8 @@ The trials after the first are the tree stage without the flow's timing repair, 
     d  + driver pins count, half-split           1 (3)                      178.0 ps
     e  + repeaters, ten rounds, balance BUFx12   1 (1)                      117.9 ps (commit cb79c82)
 
+The tree stage of commit cb79c82 with the flow's repair (74 min at 3 threads, on r09's placement) gave the same tree as e: one pin over 55 ps, the rest at 49.7 ps or less, and the flow's repair ended at -0.61 ps of setup (TNS -0.95 ps) and +6.2 ps of hold in the flow constraints, against +0.53 and +6.3 ps for r09's tree.
+
 In d and e the one pin left is the input of a buffer made in the last round on the balance chain of the fabric group 3 gate, whose tree lies far from the gate. Within the tree stage's own session some new buffers read slews that a fresh session does not confirm (0 ps at an input, or 72 ps at a macro pin that its BUFx12 drives at 24 ps), which is why every figure here is from a fresh session. The split added 198 buffers, resizes and moves in d.
 
 Shift input hold
@@ -53,7 +55,25 @@ The repair now gives the inputs themselves the margin, as a minimum input delay 
     inputs -20 ps, no setup margin     638            +10.0 ps             not run
     inputs -20 ps, 185 ps at FF        638            +10.0 ps             +22.6 ps
 
+The mode sessions after that tree, with the input margin and the 185 ps setup margin at FF::
+
+    func  FF  hold +6.2 -> +10.0 ps                  func  SS  setup -56.3 -> +0.3 ps (19 endpoints), hold +20.1 ps
+    shift FF  hold -52.7 -> +10.0 ps (37 endpoints;   shift SS  setup +13.9 -> +10.7 ps, hold +20.1 ps
+              352 inputs with the margin)
+    last reads at FF: func and shift hold +1.5 ps (u_drain.macro_valid_q to u_line_store.mask ren_in), every
+    input class +25.7 ps or more; 6,247 hold buffers in the three repairs (r09: 6,537 at the end of the flow)
+
+Global route of that tree (3 threads, 800,995 um of wire) and the four mode reports on parasitics estimated from the global routes, as the flow's grt target makes them::
+
+    func  SS  setup -9.6 ps (7 endpoints, u_scheduler to u_merge), hold +27.0 ps
+    func  FF  setup +166.7 ps, hold +10.0 ps
+    shift SS  setup +16.8 ps (core_rst_n to evt_valid), hold +27.0 ps
+    shift FF  setup +197.6 ps, hold +10.0 ps (every input class at +10 ps or more)
+    r09 at the same point: func SS -5.2 ps (4 endpoints), shift SS +21.0 ps, shift FF hold -1.0 ps
+
+On global-route parasitics 12 tree pins read over 55 ps at SS (the worst 61.4 ps, u_drain.list_slice[0]'s registers) and 70 over 50 ps. The same reading on r09's global-route database gave 130 pins over 55 ps, and r09's final extraction read 6% below it at the median (90% of pins within 1% to 11% below), so a few register leaves may still end over 55 ps after routing.
+
 What is not known yet
 ---------------------
 
-The new tree has not been through the flow's repair, the mode sessions and a global route in one run, nor routed. Its skew between groups and the port registers' distance from the mean must be read again after the route, since the gate buffers and repeaters add latency unevenly.
+The new tree has not been routed. Its skew between groups and the port registers' distance from the mean must be read again after the route, since the gate buffers and repeaters add latency unevenly.
