@@ -33,5 +33,6 @@ Every run below was made with the flow at 8 threads. From r08 on, the timing fig
 | r09 | same | detailed route at 12 threads, seven passes, 2 h 33 min (27,112, 2,605, 1,439, 30, 3, 3, 0) | | | | | | 0 router violations | | | r09_closure.rst |
 | r09 | same, final stage of d3f83d3 | final with the threshold-swap ECO (func and shift sessions); whole sign-off run with --record and the own checks | +2.1 (func SS; -28.6 before the ECO) | 0 | within the func figure | shift FF -7.4 (hold, 2 endpoints) and -7.1 (removal, 2 endpoints) on input paths; func +23.2 (SS), +3.7 (FF) | | 0 in the database; sign-off DRC, LVS and routing pass | 84,836 | 12,575 | r09_closure.rst |
 | r10 trials | 3d7e0e2 RTL, r09's placement, tree-stage scripts of cb79c82 and earlier drafts | clock tree and split only (no timing repair), five versions; shift repair sessions on r09's tree | | | | shift SS +22.6 with the 185 ps setup margin at FF (638 hold buffers) | | | | | r10_tree_trials.rst |
+| release 1.0 | eb285f0 (3d7e0e2 RTL, flow of 612922a), fresh clone, `make signoff` then `signoff run --release` | whole flow, sign-off and own checks | -5.8 (func SS, 1 endpoint) | -0.006 | no miss | shift FF -7.2 (m_axi_awready to a read enable); removal +1.5; 7,303 hold buffers | 0 | 0 router violations (26,847, 2,633, 1,616, 34, 5, 5, 0); sign-off DRC and LVS pass | 85,563 | 12,625 | release_1.0.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
