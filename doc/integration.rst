@@ -1,9 +1,9 @@
 SMW integration
 ===============
 
-SMW is delivered to the chip as one hard block, ``smw_top``. It is a flat ASAP7 layout of 84,836 placed cells (r09) and 14 register-file macros, with its pins on the west, north and east edges, its supply on M8 and M9, and a 20 x 20 um keep-out that stays open on M1 to M7 for the chip's process and voltage monitor. The chip team takes the block from the views listed below and from nothing else. Behaviour at the ports is given in the SMW interface, and the design itself in the SMW specification.
+SMW is delivered to the chip as one hard block, ``smw_top``. It is a flat ASAP7 layout of 85,563 placed cells (release 1.0) and 14 register-file macros, with its pins on the west, north and east edges, its supply on M8 and M9, and a 20 x 20 um keep-out that stays open on M1 to M7 for the chip's process and voltage monitor. The chip team takes the block from the views listed below and from nothing else. Behaviour at the ports is given in the SMW interface, and the design itself in the SMW specification.
 
-The block is not signed off. Figures here come from run r09, routed to zero router violations and taken through a whole sign-off run, or from an earlier run where they name it; every figure may change with the final run. The views are rebuilt from the final database by ``make handoff``.
+The block is not signed off. Figures here come from release 1.0 (commit eb285f0), routed to zero router violations and taken through a whole sign-off run, or from an earlier run where they name it; every figure may change with the final run. The views are rebuilt from the final database by ``make handoff``.
 
 Views
 -----
@@ -157,7 +157,7 @@ A load therefore takes 964 group shifts, 9.64 us at 100 MHz a group (r07). 31 fl
 Power
 -----
 
-Power at TT with the bench workload is 53.7 mW in func (r09), which is the peak, and 10.7 mW in shift (r09, the project's own shift activity). The static drop maps are drawn with each mode scaled to 1.25 times the peak for the chip's grid planning. At the measured power the drop is 1.40% on VDD and 1.18% on VSS in func, and 0.271% and 0.248% in shift (r09), within the specification's 2.4% and its shift share of 0.480%.
+Power at TT with the bench workload is 53.8 mW in func (release 1.0), which is the peak, and 10.7 mW in shift (release 1.0, the project's own shift activity). The static drop maps are drawn with each mode scaled to 1.25 times the peak for the chip's grid planning. At the measured power the drop is 1.39% on VDD and 1.18% on VSS in func, and 0.274% and 0.248% in shift (release 1.0), within the specification's 2.4% and its shift share of 0.479%.
 
 Estimates
 ---------
@@ -171,7 +171,9 @@ These figures rest on estimates and must be read as such:
 Open items
 ----------
 
-The run that delivers the final views must close or carry these, as r09 left them:
+The run that delivers the final views must close or carry these, as release 1.0 left them:
 
-* Four input paths miss shift-mode hold or removal at FF by up to 7.4 ps (``m_axi_bid[0]``, ``m_axi_awready`` into a register file's read enable, ``fabric_rst_n`` into its reset synchronizer). Functional timing and every other shift path pass.
+* Functional setup at SS misses by 5.8 ps on one ingress-to-iterator path inside the block. No port path is affected.
+* ``m_axi_awready`` misses shift-mode hold at FF by 7.2 ps into a register file's read enable. Every other shift path passes.
+* One internal net with 88 loads exceeds the 0.32 ns signal slew limit at FF (0.331 ns).
 * The pin order is the top level's, and the pins' positions come from the flow's pin placement; the pin table is checked against each final run by ``make handoff``.

@@ -57,7 +57,7 @@ These were not in the README before the run:
 - The register margin of 612922a cost shift setup: its repair at FF took 909 hold buffers, and core_rst_n to evt_valid went to -24.0 ps at SS in the flow's mode session. Only the final ECO, by 9 cells to SLVT, brought it back to +75.4 ps. The repair now keeps 185 ps of setup slack at FF in shift (commit dd3c741).
 - The margin did not cover the line store's read enable, as expected, and it is the shift miss left (-7.2 ps).
 - A new func setup miss of -5.8 ps on one ingress-to-iterator path: the ECO swapped 90 cells and had none left on that path.
-- Signal slew at FF on the 88-load net of a placement buffer (BUFx10), 0.331 ns. The net's slew is nearly the same at every corner (0.317 ns at SS), so its wire dominates, and the repairs before routing, which judge it on estimated parasitics with a 15% margin, left it. The final ECO only swaps threshold flavours and cannot split a net.
+- Signal slew at FF on the 88-load net of a placement buffer (BUFx10), 0.331 ns. The net's slew is nearly the same at every corner (0.317 ns at SS), so its wire dominates. On the release's global-route database with global-route parasitics the same load pin reads 0.228 ns at SS (driver 0.113 ns, 18.9 fF of wire), 28% below the extraction, so the repair at global route, with its 15% margin, saw nothing to fix. The final ECO only swaps threshold flavours and cannot split a net.
 - The release run took 45 minutes at 6 jobs and the make's run 51 minutes at its default of 4, against 36 for r09's whole run at 8 jobs.
 
 Own checks

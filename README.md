@@ -34,7 +34,7 @@ The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a re
 | port budgets | res/evt 380 ps, lhz 425 ps, AXI 625 ps | in the SDC; sign-off's sdc, exceptions and constrained checks pass | r07, signoff | met (constraints) |
 | SLVT share | at most 25% of instances | 7.08% (6,057 of 85,563 instances) | release 1.0 final netlist | met |
 | power, TT, bench workload | about 42 mW (estimate) | 53.8 mW | release 1.0, signoff power | measured |
-| static IR per rail | 2.4% x mode power / peak (3% at 1.25 x peak) | func VDD 1.40%, VSS 1.18% (limit 2.4%); shift VDD 0.271%, VSS 0.248% (limit 0.480% at 10.7 mW against 53.7 mW) | r09, signoff ir and `scripts/shift_power_ir.tcl` | met |
+| static IR per rail | 2.4% x mode power / peak (3% at 1.25 x peak) | func VDD 1.39%, VSS 1.18% (limit 2.4%); shift VDD 0.274%, VSS 0.248% (limit 0.479% at 10.7 mW against 53.8 mW) | release 1.0, signoff ir and `scripts/shift_power_ir.tcl` | met |
 | scan chains | 16, four a group, lengths within 5% | 16 chains; chain check and the shift simulation through all 16 on the final netlist pass | r09 final database and netlist | met |
 | scan groups | within 10% (plan: 4%) | check passes | r09 final database | met |
 | clock-domain crossings | every crossing through its synchronizer | every item passes | release 1.0, signoff crossings | met |
