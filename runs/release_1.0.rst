@@ -63,4 +63,14 @@ These were not in the README before the run:
 Own checks
 ----------
 
-The SLVT share (7.08%, 6,057 of 85,563 instances), hold-buffer area (4.22%, 7,303 buffers), chain and group balance and the floorplan checks pass. The clock-slew check fails: 132 tree pins over 55 ps at SS and 18 at FF, worst 132.5 ps at the input of a split buffer behind a core group gate, the same tree as r09's (127 pins).
+The SLVT share (7.08%, 6,057 of 85,563 instances), hold-buffer area (4.22%, 7,303 buffers), chain and group balance, floorplan (54.0% placed), shift IR (VDD 0.274%, VSS 0.248% against 0.479% at 10.7 mW), the scan shift simulation through all 16 chains and the clock-tree report (group means within 7.1 ps on core_clk and 15.5 ps on fabric_clk at SS) pass, and every check failed on its bad input. The clock-slew check fails: 132 tree pins over 55 ps at SS and 18 at FF, worst 132.5 ps at the input of a split buffer behind a core group gate, the same tree as r09's (127 pins).
+
+Hand-off
+--------
+
+``make handoff``, run by ``make signoff`` after the own checks, built every view in ``build/handoff/`` from the release database: GDS, the netlist with and without physical cells, SPEF at SS, TT and FF, the func and shift SDC as signed off, the LEF abstract (1,065 signal pins: 330 west, 89 north, 646 east), Liberty models of both modes at SS, TT and FF, one session each, the per-mode IR maps and the bump map. The view check passed and failed on its bad input (a model without fabric_clk). ``make signoff`` then exited with the sign-off run's status, 1. The IR maps are committed as ``runs/release_1.0_ir_*.png``.
+
+Not done
+--------
+
+The record (``runs/signoff.csv``) was not renewed from this run; its check passed against r09's figures, within 2%. A release run with ``--record`` is refused ("CI and releases compare figures with the record"), so renewing it takes a whole sign-off run of its own.

@@ -12,7 +12,7 @@ The picture is the routed design of release 1.0 (signal and clock wiring, supply
 - electrical: signal slew at FF 0.331 ns against 0.32 ns on 19 load pins of one buffered net with 88 loads (0.317 ns at SS, so the net's wire dominates). r09 read 0.303 ns on the same net.
 - Passed: routing, DRC, LVS, IR (func 1.39% on VDD, 1.18% on VSS), rtl, equiv, gatesim, mutants, crossings, clocks (clock-pin slew 53.6 ps at TT, port registers within 19.7 ps and 34.8 ps of their means), power (53.8 mW), sdc and record among them.
 
-Own checks of `make signoff` on the release database: the SLVT share (7.08%), hold-buffer area (4.22%), chain and group balance and floorplan checks pass; the clock-slew check fails with 132 tree pins over the flow's 55 ps at SS, as r09's did. The shift IR, scan shift, clock-tree report, bad-input runs and the hand-off views were still running when this text was written; the table rows that they feed still name r09.
+Own checks of `make signoff` on the release database: the SLVT share (7.08%), hold-buffer area (4.22%), chain and group balance, floorplan, shift IR (0.274% on VDD, 0.248% on VSS against 0.479%), the scan shift simulation through all 16 chains and the clock-tree report pass, and each check fails on its bad input; the clock-slew check fails with 132 tree pins over the flow's 55 ps at SS, as r09's did. `make handoff`, run by `make signoff`, built every view from the release database (GDS, netlists, SPEF at SS, TT and FF, both SDCs, the LEF abstract with 1,065 signal pins, Liberty models of both modes at three corners, IR and bump maps), and the view check passes and fails on its bad input. `make signoff` then exited with the sign-off run's FAIL status. The release's IR maps are `runs/release_1.0_ir_*.png`; its bump map equals `runs/r08_bumps.png`.
 
 After release 1.0 the flow took three changes that no routed run has judged yet (`runs/r10_tree_trials.rst`): the clock-net split on the platform's clock wire resistance with buffers beside the gates and repeaters (one tree pin over 55 ps at SS on the tree-stage estimate, 12 on global-route parasitics, against 115 and 130 for r09's tree), the shift input margin as an earlier minimum input delay, which also covers the macro read enable, and a 185 ps setup margin at FF for the shift hold repair, without which the margin of 612922a took core_rst_n to evt_valid to -24 ps at SS before the final ECO recovered it.
 
@@ -35,15 +35,15 @@ The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a re
 | SLVT share | at most 25% of instances | 7.08% (6,057 of 85,563 instances) | release 1.0 final netlist | met |
 | power, TT, bench workload | about 42 mW (estimate) | 53.8 mW | release 1.0, signoff power | measured |
 | static IR per rail | 2.4% x mode power / peak (3% at 1.25 x peak) | func VDD 1.39%, VSS 1.18% (limit 2.4%); shift VDD 0.274%, VSS 0.248% (limit 0.479% at 10.7 mW against 53.8 mW) | release 1.0, signoff ir and `scripts/shift_power_ir.tcl` | met |
-| scan chains | 16, four a group, lengths within 5% | 16 chains; chain check and the shift simulation through all 16 on the final netlist pass | r09 final database and netlist | met |
-| scan groups | within 10% (plan: 4%) | check passes | r09 final database | met |
+| scan chains | 16, four a group, lengths within 5% | 16 chains; chain check and the shift simulation through all 16 on the final netlist pass | release 1.0 final database and netlist | met |
+| scan groups | within 10% (plan: 4%) | check passes | release 1.0 final database | met |
 | clock-domain crossings | every crossing through its synchronizer | every item passes | release 1.0, signoff crossings | met |
 | hold buffers | under 8% of cell area | 4.22% of cell area (7,303 buffers) | release 1.0 final netlist | met |
 | die aspect | 1.3 (1.295 to 1.305) | 1.3004 (152.60 x 198.45 um, 30,284 um2 within the outline goal of 30,120 to 30,425 um2) | release 1.0, signoff | met |
 | utilization | 54% with taps and macros at RTL freeze, on the placed design | 54.0% placed (own check passes), 57.5% final | release 1.0 | met |
 | size | about 50,000 instances before scan (estimate) | 75,669 cells by sign-off's synthesis count | r07, signoff size | planned size corrected |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20; the survivor proved equivalent | release 1.0, signoff mutants; `make formal` | met |
-| clock groups | group means within the 30 ps skew allowance | core_clk 4.6 ps, fabric_clk 29.0 ps at SS (16.1 ps at FF) | r09 final database, `scripts/clock_report.tcl` | met |
+| clock groups | group means within the 30 ps skew allowance | core_clk 7.1 ps, fabric_clk 15.5 ps at SS (4.6 and 10.0 ps at FF) | release 1.0 final database, `scripts/clock_report.tcl` | met |
 | clock-pin slew | 60 ps at TT | 53.6 ps, no register clock pin over; port registers within 19.7 ps of the core_clk mean (limit 47.2 ps) and 34.8 ps of the fabric_clk mean (limit 62.5 ps) at SS | release 1.0, signoff clocks | met |
 | routing | no overflow, no router violation | no overflow; 0 router violations after seven passes | release 1.0, signoff routing | met |
 | DRC, LVS | clean | sign-off DRC and LVS pass (metal traced to the cells' pins, macros as LEF black boxes) | release 1.0, signoff | met |
