@@ -9,7 +9,7 @@ Why r09's tree stage missed the slew
 The split of slow clock nets ran at the tree stage on estimates made with `set_wire_rc -clock -layer M5`, which is what the tree builder and the mode sessions use. That estimate is optimistic for the routed tree. The same pins read on r09's tree database with the platform's clock resistance came within 8% of the final extraction for nine pins in ten (median +2%), and showed 115 pins over 55 ps, where the split, on its own estimate, had left seven nets over its target. The classes on the final layout:
 
 - each of the four core group gates (ICGx1) drove a split buffer 35 um away, 122 to 132 ps at GCLK. The split had hung a child buffer on the gate's own net, which only added load, round after round;
-- 75 buffer inputs over 55 ps, because the split counted a buffer input at half its edge;
+- 41 of the 75 input pins over 55 ps (func, SS) were buffer inputs, which the split counted at half their edge;
 - the ingress slice gates' clock pins at 80 and 97 ps, after the balance had moved them up the tree, where no split followed;
 - macro clock pins (25 fF) up to 83 ps, which the split did not count, and register pins estimated at 53 ps that read 56 to 59 ps routed;
 - the core_clk port pin at 68 ps, from the driving cell into two far loads.
