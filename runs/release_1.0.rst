@@ -70,7 +70,7 @@ Hand-off
 
 ``make handoff``, run by ``make signoff`` after the own checks, built every view in ``build/handoff/`` from the release database: GDS, the netlist with and without physical cells, SPEF at SS, TT and FF, the func and shift SDC as signed off, the LEF abstract (1,065 signal pins: 330 west, 89 north, 646 east), Liberty models of both modes at SS, TT and FF, one session each, the per-mode IR maps and the bump map. The view check passed and failed on its bad input (a model without fabric_clk). ``make signoff`` then exited with the sign-off run's status, 1. The IR maps are committed as ``runs/release_1.0_ir_*.png``.
 
-Not done
---------
+Record
+------
 
-The record (``runs/signoff.csv``) was not renewed from this run; its check passed against r09's figures, within 2%. A release run with ``--record`` is refused ("CI and releases compare figures with the record"), so renewing it takes a whole sign-off run of its own.
+The release run's record check passed against r09's figures. A release run with ``--record`` is refused ("CI and releases compare figures with the record"), so the record was renewed afterwards by a whole sign-off run of its own on the release database (``signoff run signoff/smw.toml --record -j 12``, 32 min), which gave the same verdict (26 passed; electrical failed, slack open against the pending list). ``runs/signoff.csv`` now holds release 1.0's figures: setup slack -5.752 ps, hold slack -7.181 ps, 53.80 mW, 12,624.9 um2 of cells and 640,660 um of wire.
