@@ -58,7 +58,7 @@ $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc 
 MODE_SCRIPTS = flow/mode_timing.tcl constraints/smw_shift.sdc
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/late.mk flow/cts_pre.tcl \
   flow/cts_repair.tcl flow/cts_balance.tcl flow/clock_slew.tcl $(SDC_FILES) $(MODE_SCRIPTS)))
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/late.mk flow/grt_layers.tcl \
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/late.mk flow/grt_pre.tcl flow/grt_layers.tcl \
   $(MODE_SCRIPTS)))
 # The router runs its iterations to its own end (no end iteration is given),
 # alone on the machine at 12 threads: its first pass peaked at 27.9 GB at 8.
@@ -94,9 +94,11 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 MODE_HOLD_MARGIN ?= 10
 MODE_SCAN_IN_MARGIN ?= 20
 MODE_SHIFT_SETUP_MARGIN ?= 185
+MODE_SETUP_MARGIN ?= 20
 mode_timing = rm -f $(REPORTS)/$(6).rpt && MODE=$(1) MODE_CORNER=$(2) MODE_IN=$(3) MODE_OUT=$(4) MODE_REPAIR=$(5) \
   MODE_SPEF=$(7) MODE_REPORT=$(abspath $(REPORTS))/$(6).rpt MODE_HOLD_MARGIN=$(MODE_HOLD_MARGIN) \
   MODE_SCAN_IN_MARGIN=$(MODE_SCAN_IN_MARGIN) MODE_SHIFT_SETUP_MARGIN=$(MODE_SHIFT_SETUP_MARGIN) \
+  MODE_SETUP_MARGIN=$(MODE_SETUP_MARGIN) \
   $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=$(6) run \
   && grep -q '^complete' $(REPORTS)/$(6).rpt
 

@@ -10,7 +10,7 @@ export HOLD_SLACK_MARGIN = 10
 export CTS_CLUSTER_DIAMETER = 30
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -71,8 +71,15 @@ puts $report [summary before]
 if { $repair ne "none" } {
   set_dont_use $::env(DONT_USE_CELLS)
   set margin $::env(MODE_HOLD_MARGIN)
+  # Setup is repaired with a margin: on placement estimates the repair of
+  # the r10 trial tree closed to +0.3 ps at SS, and global routing then read
+  # -9.6 ps on the same endpoints (u_merge.g_control[2].part_q[277], a
+  # 740 ps path already in SLVT), where the repair after global routing
+  # could no longer close it (-8.7 ps) and the routed release 1.0 ended at
+  # -5.8 ps with no cell left to swap. The margin is taken while cells can
+  # still be sized and buffered.
   if { $repair eq "setup_hold" } {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+    repair_timing -setup -setup_margin $::env(MODE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   }
   # In shift, input ports whose paths end within 30 ps of a hold miss are
   # repaired with 20 ps more margin, as an earlier minimum input delay for

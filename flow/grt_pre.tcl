@@ -1,0 +1,25 @@
+# GLOBAL ROUTE STAGE SETTINGS
+# Sourced as the flow's PRE_GLOBAL_ROUTE_TCL hook, so that these hold for the
+# global-route stage alone.
+source [file join [file dirname [info script]] grt_layers.tcl]
+
+# FANOUT
+# Extraction after the detailed route reads high-fanout nets slower than the
+# global-route estimate does: on the release 1.0 database the eleven nets
+# with a load slew of 0.24 ns or more at FF had 44 to 102 loads each, and
+# read 1.10 to 1.44 times their global-route estimate at SS (the worst, 88
+# loads behind one BUFx10, 0.331 ns extracted against 0.231 ns estimated,
+# over the 0.32 ns limit). No net with fewer loads came near the limit. The
+# repair after global routing therefore splits every net of more than 64
+# loads (80 nets on the r10 trial's tree), which leaves nets of the size
+# that stayed within 0.29 ns.
+set_max_fanout 64 [current_design]
+
+# SETUP MARGIN
+# The repair after global routing keeps 10 ps of setup slack for the step
+# from global-route estimates to extracted parasitics, which it cannot see:
+# the flow of release 1.0 read -5.2 ps at SS at global route (run r09) and
+# its routed release -5.8 ps at sign-off, on an endpoint that the final ECO
+# could not mend. The mode sessions after the tree keep 20 ps for the step
+# before it (flow/mode_timing.tcl).
+set ::env(SETUP_SLACK_MARGIN) 10
