@@ -16,10 +16,10 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 set_max_fanout 64 [current_design]
 
 # SETUP MARGIN
-# The repair after global routing keeps 10 ps of setup slack for the step
+# The repair after global routing keeps 20 ps of setup slack for the step
 # from global-route estimates to extracted parasitics, which it cannot see:
-# the flow of release 1.0 read -5.2 ps at SS at global route (run r09) and
-# its routed release -5.8 ps at sign-off, on an endpoint that the final ECO
-# could not mend. The mode sessions after the tree keep 20 ps for the step
-# before it (flow/mode_timing.tcl).
-set ::env(SETUP_SLACK_MARGIN) 10
+# run r09 read -5.2 ps at SS at global route and -28.6 ps on the routed
+# database before the final ECO, and its release -5.8 ps at sign-off on an
+# endpoint that the ECO could not mend. The mode sessions after the tree
+# keep 20 ps for the step before it (flow/mode_timing.tcl).
+set ::env(SETUP_SLACK_MARGIN) 20
