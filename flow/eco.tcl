@@ -307,6 +307,296 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
 }
 eco_log "$swapped cells swapped to SLVT"
 
+# The instance terminal that drives the net of an instance terminal, or "".
+proc eco_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return $other
+    }
+  }
+  return ""
+}
+
+# USEFUL SKEW AT THE CAPTURE LEAF (functional session only)
+# Where an endpoint still fails at SS with no data cell left to swap, its
+# capture clock can come later: the leaf buffer that drives its clock pin
+# takes the next slower flavour (SLVT to LVT, LVT to RVT), which keeps its
+# layout and adds about 10 ps at SS and 4 ps at FF to a BUFx12 with 23 to
+# 46 fF of load. In release 1.0 the last setup miss (-5.8 ps) had a launch
+# leaf 53 ps later than its capture leaf on the r10 trial's tree. Every flop
+# on the leaf then launches later and captures later, so a swap stays only
+# if the slow-corner setup WNS improves and TNS does not worsen, the
+# fast-corner hold WNS stays at or above the lesser of its value before and
+# 2 ps, and every pin of the leaf's net keeps its edge within the 55 ps
+# clock-pin target at SS. A leaf that drives anything but flops is left as it is. Shift hold is
+# repaired after it in the shift session.
+proc eco_clock_slower_master { inst } {
+  if { ![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base vt] } {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
+}
+
+proc eco_port_registers { } {
+  set found [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if { [string first / [get_full_name $end]] >= 0 } {
+      dict set found [[[sta::sta_to_db_pin $end] getInst] getName] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 100] {
+    set start [get_property $path startpoint]
+    if { [string first / [get_full_name $start]] >= 0 } {
+      dict set found [[[sta::sta_to_db_pin $start] getInst] getName] 1
+    }
+  }
+  return $found
+}
+
+# The leaf buffer that clocks an endpoint's flop, if it may be slowed.
+proc eco_capture_leaf { end } {
+  set pin [get_property $end endpoint]
+  if { [string first / [get_full_name $pin]] < 0 } {
+    return ""
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if { ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" } {
+    return ""
+  }
+  set out [eco_driver [$inst findITerm CLK]]
+  if { $out eq "" } {
+    return ""
+  }
+  set leaf [$out getInst]
+  if { [eco_clock_slower_master $leaf] in {"" NULL} } {
+    return ""
+  }
+  foreach iterm [[$out getNet] getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      set master [[$iterm getInst] getMaster]
+      if { ![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock] } {
+        return ""
+      }
+    }
+  }
+  return $leaf
+}
+
+# Port registers must stay within 5% of the period of their clock's mean
+# arrival (47.2 ps on core_clk) at sign-off. A leaf that clocks port
+# registers is slowed only while they stay within 30 ps of the mean, read on
+# the loaded corners' latest arrivals. The port-register balance of the tree
+# stage puts a buffer above registers that lie early, so slowing such a leaf
+# brings them nearer the mean.
+set ::eco_port_offset 30.0
+
+proc eco_clock_of { name } {
+  if { ![info exists ::eco_register_clock] } {
+    set ::eco_register_clock [dict create]
+    foreach clock {core_clk fabric_clk} {
+      foreach cell [all_registers -clock $clock] {
+        dict set ::eco_register_clock [[sta::sta_to_db_inst $cell] getName] $clock
+      }
+    }
+  }
+  if { ![dict exists $::eco_register_clock $name] } {
+    return ""
+  }
+  return [dict get $::eco_register_clock $name]
+}
+
+proc eco_clock_mean { clock } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if { [string is double -strict $time] && abs($time) < 1e9 } {
+      set total [expr { $total + $time }]
+      incr count
+    }
+  }
+  return [expr { $count > 0 ? $total / $count : 0.0 }]
+}
+
+# The largest distance of the named registers' clock arrival from their
+# clock's mean, in ps (0 for none; a register on no functional clock counts
+# as over the limit).
+proc eco_port_offset { names } {
+  set worst 0.0
+  set means [dict create]
+  foreach name $names {
+    set clock [eco_clock_of $name]
+    if { $clock eq "" } {
+      return 1e9
+    }
+    if { ![dict exists $means $clock] } {
+      dict set means $clock [eco_clock_mean $clock]
+    }
+    set time [get_property [get_pins $name/CLK] arrival_max_rise]
+    set worst [expr { max($worst, abs($time - [dict get $means $clock])) }]
+  }
+  return $worst
+}
+
+# The slowest edge on any pin of a net, in ps, at the loaded corners.
+proc eco_net_edge { db_net } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [sta::find_net [$db_net getName]]] {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] } {
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  return $worst
+}
+
+proc eco_leaf_registers { leaf } {
+  set names {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  return $names
+}
+
+set delayed 0
+if { $::eco_mode eq "func" } {
+  set port_registers ""
+  set tried [dict create]
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set ends [find_timing_paths -corner slow -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0]
+    if { [llength $ends] == 0 } {
+      break
+    }
+    set leaves {}
+    foreach end $ends {
+      set leaf [eco_capture_leaf $end]
+      if { $leaf ne "" && ![dict exists $tried [$leaf getName]] } {
+        dict set tried [$leaf getName] 1
+        lappend leaves $leaf
+      }
+    }
+    if { [llength $leaves] == 0 } {
+      eco_log "clock leaf pass $pass: [llength $ends] failing endpoints, no leaf left to slow"
+      break
+    }
+    if { $port_registers eq "" } {
+      set port_registers [eco_port_registers]
+    }
+    foreach leaf $leaves {
+      set on_port {}
+      foreach name [eco_leaf_registers $leaf] {
+        if { [dict exists $port_registers $name] } {
+          lappend on_port $name
+        }
+      }
+      lassign [eco_slack slow max] wns tns
+      set hold [lindex [eco_slack fast min] 0]
+      set master [[$leaf getMaster] getName]
+      set slower [[eco_clock_slower_master $leaf] getName]
+      replace_cell [$leaf getName] $slower
+      sta::delays_invalid
+      lassign [eco_slack slow max] new_wns new_tns
+      set new_hold [lindex [eco_slack fast min] 0]
+      set edge [eco_net_edge [[$leaf findITerm Y] getNet]]
+      set offset [eco_port_offset $on_port]
+      set keep [expr { $new_wns > $wns && $new_tns >= $tns
+        && $new_hold >= min($hold, 2.0) && $edge <= $::eco_clock_target && $offset <= $::eco_port_offset }]
+      eco_log [format "clock leaf %s to %s: slow setup WNS %s to %s ps, TNS %s to %s ps; fast hold WNS %s to %s ps; edge %.1f ps; %d port registers, %.1f ps from their clock's mean; %s" \
+        [$leaf getName] $slower $wns $new_wns $tns $new_tns $hold $new_hold $edge [llength $on_port] $offset \
+        [expr { $keep ? "kept" : "undone" }]]
+      if { $keep } {
+        lappend ::eco_swaps [list [$leaf getName] $slower]
+        incr delayed
+      } else {
+        replace_cell [$leaf getName] $master
+        sta::delays_invalid
+      }
+    }
+  }
+}
+eco_log "$delayed clock leaf buffers given a slower flavour"
+
+# CLOCK PIN SLEW (functional session only)
+# The project's clock-slew check holds every pin of the tree to 55 ps at SS.
+# A clock net with a pin over it whose driver is a buffer of the LVT or RVT
+# flavour takes the next faster flavour (same layout, no routing), whose
+# steeper output edge reaches the far loads sooner: on r10's global-route
+# parasitics a BUFx12 leaf with 43 ps at its output read 60 ps at loads 54 um
+# apart. The swap moves the net's flops earlier, so it stays only if the
+# slowest edge on the net falls, the slow-corner setup WNS stays at or above
+# the lesser of its value and 0 with TNS no worse, and the fast-corner hold
+# WNS stays at or above the lesser of its value and 2 ps.
+proc eco_clock_faster_master { inst } {
+  if { ![regexp {^(BUF[^_]*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt] } {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {R L L SL} $vt]]
+}
+
+set quickened 0
+if { $::eco_mode eq "func" } {
+  set slow_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] eq "CLOCK" && [eco_net_edge $net] > $::eco_clock_target } {
+      lappend slow_nets $net
+    }
+  }
+  eco_log "clock slew: [llength $slow_nets] clock nets with a pin over $::eco_clock_target ps"
+  foreach net $slow_nets {
+    for { set step 0 } { $step < 2 } { incr step } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set faster [eco_clock_faster_master $inst]
+      if { $faster in {"" NULL} } {
+        break
+      }
+      set edge [eco_net_edge $net]
+      if { $edge <= $::eco_clock_target } {
+        break
+      }
+      lassign [eco_slack slow max] wns tns
+      set hold [lindex [eco_slack fast min] 0]
+      set master [[$inst getMaster] getName]
+      replace_cell [$inst getName] [$faster getName]
+      sta::delays_invalid
+      set new_edge [eco_net_edge $net]
+      lassign [eco_slack slow max] new_wns new_tns
+      set new_hold [lindex [eco_slack fast min] 0]
+      set keep [expr { $new_edge < $edge && $new_wns >= min($wns, 0.0) && $new_tns >= $tns
+        && $new_hold >= min($hold, 2.0) }]
+      eco_log [format "clock slew: %s to %s, edge %.1f to %.1f ps; slow setup WNS %s to %s ps; fast hold WNS %s to %s ps; %s" \
+        [$inst getName] [$faster getName] $edge $new_edge $wns $new_wns $hold $new_hold [expr { $keep ? "kept" : "undone" }]]
+      if { !$keep } {
+        replace_cell [$inst getName] $master
+        sta::delays_invalid
+        break
+      }
+      lappend ::eco_swaps [list [$inst getName] [$faster getName]]
+      incr quickened
+    }
+  }
+  set left 0
+  foreach net $slow_nets {
+    if { [eco_net_edge $net] > $::eco_clock_target } {
+      incr left
+    }
+  }
+  eco_log "clock slew: $quickened clock buffers given a faster flavour; $left clock nets still over $::eco_clock_target ps"
+}
+
 # The faster cells also shorten hold paths through them. Each pass takes
 # every endpoint within 2 ps of a hold miss at the fast corner and walks back
 # from it through the cells that drive it, up to four cells, to the first
@@ -327,19 +617,6 @@ proc eco_slower_master { inst } {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_$slower]
 }
 
-# The instance terminal that drives the net of an instance terminal, or "".
-proc eco_driver { iterm } {
-  set net [$iterm getNet]
-  if { $net eq "NULL" } {
-    return ""
-  }
-  foreach other [$net getITerms] {
-    if { [$other isOutputSignal] } {
-      return $other
-    }
-  }
-  return ""
-}
 
 proc eco_hold_candidate { endpoint } {
   set iterm [sta::sta_to_db_pin $endpoint]

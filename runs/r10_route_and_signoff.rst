@@ -1,0 +1,79 @@
+Run r10: the tree of the r10 trial, setup margins, fanout split, route and sign-off
+===================================================================================
+
+RTL 3d7e0e2 (r08's synthesis), r09's floorplan and placement. Flow of cb79c82 for the tree stage, fa36446 and a901780 for the mode sessions and the global route. Figures are OpenSTA's in the mode sessions (`flow/mode_timing.tcl`: one mode and one corner a session, the mode's own SDC) unless the line names sign-off.
+
+What was run
+------------
+
+- Tree stage (`do-4_1_cts`): the database of the r10 trial (runs/r10_tree_trials.rst), made by the committed tree-stage scripts of cb79c82 at 3 threads. It was not made again at the Makefile's 8 threads, to leave the session's time to the detailed route; a rebuild from the committed files makes it again at 8 threads, and its repair may differ in detail.
+- The trial's first two mode sessions (func FF and shift FF hold repair) as they were; the func SS session again with the new setup margin, then shift SS, and the FF reports, at 8 threads.
+- Global route and its repair (`do-5_1_grt`) with the new stage hook `flow/grt_pre.tcl`, at 8 threads, then the four mode reports on global-route parasitics.
+- Detailed route at 12 threads, alone but for short analysis sessions of 1 or 2 threads.
+
+The stage commands are those of the Makefile, called from a run script of the session because the Makefile's content stamps (thread count included) would have made the tree stage again.
+
+Changes and why
+---------------
+
+Setup margin after the tree (`MODE_SETUP_MARGIN`, 20 ps). The func SS repair on placement parasitics closed the trial's tree to +0.3 ps, and global routing then read -9.6 ps on seven endpoints, which the repair after global routing left at -8.7 ps. In r09 the step from global route to extraction cost another 23 ps (-5.2 to -28.6 before the ECO), and release 1.0 ended at -5.8 ps on an endpoint where the ECO had no cell left. The margin is taken while cells can still be sized and buffered.
+
+Setup margin after global routing (20 ps, `SETUP_SLACK_MARGIN` in the stage hook only), for the same step.
+
+Fanout split after global routing (`set_max_fanout 64` in the stage hook only). Release 1.0 failed the slew limit on one net. Read on its database, the eleven nets with a load slew of 0.24 ns or more at FF (sign-off's FF extraction) had 44 to 102 loads each, and read 1.10 to 1.44 times their global-route estimate at SS::
+
+    net        loads   extracted FF (ps)   global-route estimate SS (ps)
+    net15288     88        331.0              230.7
+    net12674     63        289.2              251.3
+    net14637     81        284.4              205.6
+    net14702     44        268.2              224.5
+    net13546     44        259.3              230.4
+    net14244    102        258.9              219.3
+    net15356     80        254.9              232.3
+    net15989     58        252.3              229.1
+    net16103     83        247.4              211.2
+    net15308     89        245.5              202.2
+    net14230     84        244.0              204.9
+
+No net with fewer loads reached 0.24 ns. The 88-load net's wire is short (about 23 um on M2 to M4) but its extracted resistance is 8.3 kOhm over 262 segments, most of it in the via stacks down to each load, which the estimate does not count. A repair to a tighter slew target on the estimate would have touched every net: 3,435 pins on the trial's tree read over 0.20 ns on the estimate at SS. Splitting the nets of more than 64 loads leaves nets of the size that stayed within 0.29 ns.
+
+Tree stage and mode sessions
+----------------------------
+
+::
+
+    session            before                         after
+    func SS repair     -56.3 ps (19 failing)          +20.1 ps; 120 cells resized, 31 buffers
+    shift SS hold      setup +19.9, hold +20.1        setup +16.7, hold +20.1 ps
+    func FF (report)   hold +1.9 ps
+    shift FF (report)  hold +1.9 ps
+
+The faster cells of the func SS repair took FF hold from the 10 ps of the earlier sessions to +1.9 ps; the repair after global routing restores the margin.
+
+Global route
+------------
+
+No overflow (M2 48.6%, M3 53.6% of the adjusted capacity). The repair after global routing (flow SDC, both corners):
+
+- repair_design: 14 slew and 75 fanout violations, 174 buffers in 89 nets;
+- the fanout buffers put a stage on critical paths: setup at the start of repair_timing was -173.2 ps (the trial's -54.5 ps without the split), on 1,440 endpoints within the 20 ps margin;
+- repair_timing ended at -11.1 ps (96 endpoints under the margin) after 1,484 s, with 699 cells resized (584 flavour swaps), 74 buffers, 9 clones, and 163 hold buffers.
+
+On global-route parasitics, each mode and corner as sign-off reads it::
+
+    view        setup                        hold
+    func SS     -8.6 ps (13 endpoints)       +26.3 ps
+    func FF     +175.3 ps                    +9.8 ps
+    shift SS    +20.8 ps                     +26.3 ps
+    shift FF    +197.0 ps                    +7.8 ps
+
+The setup misses are one path class, u_scheduler.g_slice[3].hold_part_q[996] and its neighbours to u_merge.g_control[2].part_q[274..303]: about 740 ps of logic, nearly all SLVT, whose launch leaf (group 3, 499.9 ps at SS on the trial's tree) lies 53 ps later than the capture leaf (group 2, clkbuf_leaf_28, 446.9 ps). The core clock's register arrivals on the trial's tree spread from 400 to 548 ps (5% to 95%: 438 to 526 ps). The detailed route was started on this database, with these misses, because the final ECO now has a move for them (below) and a further tree stage did not fit the session.
+
+Final ECO: capture-leaf delay
+-----------------------------
+
+The threshold-swap ECO (`flow/eco.tcl`) gained a pass for endpoints that fail at SS once no data cell is left to swap: the leaf buffer that clocks the failing flop takes the next slower flavour (same layout, no routing), which adds about 10 ps at SS and 4 ps at FF to a BUFx12 with 23 to 46 fF of load. A swap stays only if the slow setup WNS improves and TNS does not worsen, the fast hold WNS stays at or above the lesser of its value and 2 ps, the leaf's output edge stays within 55 ps at SS, and port registers on the leaf stay within 30 ps of their clock's mean arrival.
+
+A second pass takes clock nets with a pin over the 55 ps clock-pin target at SS (the project's clock-slew check) whose driver is an LVT or RVT buffer, and gives the driver the next faster flavour, at most two steps, where the net's slowest edge falls, slow setup WNS stays at or above the lesser of its value and 0 with TNS no worse, and fast hold WNS stays at or above the lesser of its value and 2 ps.
+
+Both passes were tried in the ECO's functional analysis session on release 1.0's routed database (5_route.odb of the release build, the ECO's own extraction; not written back): the data-path swaps left -5.8 ps on one endpoint as in the release, and the capture-leaf pass then gave clock_balance_13990_port0 the RVT flavour: slow setup -5.8 to +0.6 ps, TNS to 0, fast hold WNS unchanged at +4.1 ps, the leaf's one port register 3.4 ps from its clock's mean. The clock-slew pass found 21 nets over 55 ps on that tree and kept 13 swaps (one undone for -3.4 ps of setup); 18 nets stayed over, since release 1.0's tree is r09's, with edges to 94 ps. After both passes the session read func SS setup +0.6 ps, hold +22.7 ps, FF hold +4.1 ps.
