@@ -543,58 +543,77 @@ proc eco_clock_faster_master { inst } {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {R L L SL} $vt]]
 }
 
-set quickened 0
-if { $::eco_mode eq "func" } {
+# One pass over the nets of one kind (CLOCK or SIGNAL) with a pin over the
+# limit (ps); faster names the procedure that gives a driver's faster master
+# or "", and steps how many swaps one driver may take.
+proc eco_edge_pass { kind limit faster steps tag } {
   set slow_nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] eq "CLOCK" && [eco_net_edge $net] > $::eco_clock_target } {
+    if { [$net getSigType] eq $kind && [eco_net_edge $net] > $limit } {
       lappend slow_nets $net
     }
   }
-  eco_log "clock slew: [llength $slow_nets] clock nets with a pin over $::eco_clock_target ps"
+  eco_log "$tag: [llength $slow_nets] nets with a pin over $limit ps"
+  set swaps 0
   foreach net $slow_nets {
-    for { set step 0 } { $step < 2 } { incr step } {
+    for { set step 0 } { $step < $steps } { incr step } {
       set driver [$net getFirstOutput]
       if { $driver eq "NULL" } {
         break
       }
       set inst [$driver getInst]
-      set faster [eco_clock_faster_master $inst]
-      if { $faster in {"" NULL} } {
+      set master [$faster $inst]
+      if { $master in {"" NULL} } {
         break
       }
       set edge [eco_net_edge $net]
-      if { $edge <= $::eco_clock_target } {
+      if { $edge <= $limit } {
         break
       }
       lassign [eco_slack slow max] wns tns
       set hold [lindex [eco_slack fast min] 0]
-      set master [[$inst getMaster] getName]
-      replace_cell [$inst getName] [$faster getName]
+      set old [[$inst getMaster] getName]
+      replace_cell [$inst getName] [$master getName]
       sta::delays_invalid
       set new_edge [eco_net_edge $net]
       lassign [eco_slack slow max] new_wns new_tns
       set new_hold [lindex [eco_slack fast min] 0]
       set keep [expr { $new_edge < $edge && $new_wns >= min($wns, 0.0) && $new_tns >= $tns
         && $new_hold >= min($hold, 2.0) }]
-      eco_log [format "clock slew: %s to %s, edge %.1f to %.1f ps; slow setup WNS %s to %s ps; fast hold WNS %s to %s ps; %s" \
-        [$inst getName] [$faster getName] $edge $new_edge $wns $new_wns $hold $new_hold [expr { $keep ? "kept" : "undone" }]]
+      eco_log [format "%s: %s to %s, edge %.1f to %.1f ps; slow setup WNS %s to %s ps; fast hold WNS %s to %s ps; %s" \
+        $tag [$inst getName] [$master getName] $edge $new_edge $wns $new_wns $hold $new_hold \
+        [expr { $keep ? "kept" : "undone" }]]
       if { !$keep } {
-        replace_cell [$inst getName] $master
+        replace_cell [$inst getName] $old
         sta::delays_invalid
         break
       }
-      lappend ::eco_swaps [list [$inst getName] [$faster getName]]
-      incr quickened
+      lappend ::eco_swaps [list [$inst getName] [$master getName]]
+      incr swaps
     }
   }
   set left 0
   foreach net $slow_nets {
-    if { [eco_net_edge $net] > $::eco_clock_target } {
+    if { [eco_net_edge $net] > $limit } {
       incr left
     }
   }
-  eco_log "clock slew: $quickened clock buffers given a faster flavour; $left clock nets still over $::eco_clock_target ps"
+  eco_log "$tag: $swaps drivers given a faster flavour; $left nets still over $limit ps"
+}
+
+if { $::eco_mode eq "func" } {
+  eco_edge_pass CLOCK $::eco_clock_target eco_clock_faster_master 2 "clock slew"
+}
+
+# SIGNAL SLEW (functional session only)
+# Sign-off holds every signal pin to 0.32 ns at each corner. After the
+# route a net can only be helped without new wiring by a faster driver: a
+# net with a pin over 300 ps (20 ps kept for the step from this extraction to
+# sign-off's) gives its driver the SLVT flavour on the same terms as above.
+# In release 1.0 one net read 0.331 ns at FF at sign-off.
+set ::eco_signal_target 300.0
+if { $::eco_mode eq "func" } {
+  eco_edge_pass SIGNAL $::eco_signal_target eco_faster_master 1 "signal slew"
 }
 
 # The faster cells also shorten hold paths through them. Each pass takes

@@ -77,3 +77,5 @@ The threshold-swap ECO (`flow/eco.tcl`) gained a pass for endpoints that fail at
 A second pass takes clock nets with a pin over the 55 ps clock-pin target at SS (the project's clock-slew check) whose driver is an LVT or RVT buffer, and gives the driver the next faster flavour, at most two steps, where the net's slowest edge falls, slow setup WNS stays at or above the lesser of its value and 0 with TNS no worse, and fast hold WNS stays at or above the lesser of its value and 2 ps.
 
 Both passes were tried in the ECO's functional analysis session on release 1.0's routed database (5_route.odb of the release build, the ECO's own extraction; not written back): the data-path swaps left -5.8 ps on one endpoint as in the release, and the capture-leaf pass then gave clock_balance_13990_port0 the RVT flavour: slow setup -5.8 to +0.6 ps, TNS to 0, fast hold WNS unchanged at +4.1 ps, the leaf's one port register 3.4 ps from its clock's mean. The clock-slew pass found 21 nets over 55 ps on that tree and kept 13 swaps (one undone for -3.4 ps of setup); 18 nets stayed over, since release 1.0's tree is r09's, with edges to 94 ps. After both passes the session read func SS setup +0.6 ps, hold +22.7 ps, FF hold +4.1 ps.
+
+A third pass gives the driver of a signal net with a pin over 300 ps (sign-off's limit of 0.32 ns less 20 ps) the SLVT flavour on the same terms. On release 1.0's database it found two nets: an OR3x1's net went from 305.3 to 221.6 ps, and release 1.0's failing 88-load net only from 331.0 to 328.5 ps, since its wire and vias, not its driver, make the edge. That net is fixed before routing, by the fanout split, or not at all.
