@@ -11,9 +11,26 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 # loads behind one BUFx10, 0.331 ns extracted against 0.231 ns estimated,
 # over the 0.32 ns limit). No net with fewer loads came near the limit. The
 # repair after global routing therefore splits every net of more than 64
-# loads (80 nets on the r10 trial's tree), which leaves nets of the size
-# that stayed within 0.29 ns.
+# loads (80 nets on the r10 trial's tree; 75 fanout violations, 174 buffers
+# in r10).
 set_max_fanout 64 [current_design]
+
+# DESIGN REPAIR
+# In r10 the fanout split left the nets that it made unrepaired: 43 of its
+# BUFx2 buffers drove 64 loads each at 350 to 409 ps on the global-route
+# estimate itself, and 22 nets were still over 300 ps after the final ECO's
+# faster flavours. The stage's design repair therefore runs a second time,
+# for the nets that the first one made, and the drivers of high-fanout nets
+# are then sized for the extraction (flow/grt_fanout.tcl).
+source [file join [file dirname [info script]] grt_fanout.tcl]
+if { [info procs ::orfs_repair_design_helper] eq "" } {
+  rename ::repair_design_helper ::orfs_repair_design_helper
+}
+proc ::repair_design_helper { } {
+  ::orfs_repair_design_helper
+  ::orfs_repair_design_helper
+  ::grt_fanout::size_drivers 32 220.0
+}
 
 # SETUP MARGIN
 # The repair after global routing keeps 20 ps of setup slack for the step

@@ -79,3 +79,21 @@ A second pass takes clock nets with a pin over the 55 ps clock-pin target at SS 
 Both passes were tried in the ECO's functional analysis session on release 1.0's routed database (5_route.odb of the release build, the ECO's own extraction; not written back): the data-path swaps left -5.8 ps on one endpoint as in the release, and the capture-leaf pass then gave clock_balance_13990_port0 the RVT flavour: slow setup -5.8 to +0.6 ps, TNS to 0, fast hold WNS unchanged at +4.1 ps, the leaf's one port register 3.4 ps from its clock's mean. The clock-slew pass found 21 nets over 55 ps on that tree and kept 13 swaps (one undone for -3.4 ps of setup); 18 nets stayed over, since release 1.0's tree is r09's, with edges to 94 ps. After both passes the session read func SS setup +0.6 ps, hold +22.7 ps, FF hold +4.1 ps.
 
 A third pass gives the driver of a signal net with a pin over 300 ps (sign-off's limit of 0.32 ns less 20 ps) the SLVT flavour on the same terms. On release 1.0's database it found two nets: an OR3x1's net went from 305.3 to 221.6 ps, and release 1.0's failing 88-load net only from 331.0 to 328.5 ps, since its wire and vias, not its driver, make the edge. That net is fixed before routing, by the fanout split, or not at all.
+
+Detailed route
+--------------
+
+At 12 threads, alone but for analysis sessions of 1 and 2 threads, started from the global-route database of this run: six passes, 26,905, 2,546, 1,321, 20, 4 and 0 violations; 2 h 34 min for the router (9,579 s for the command with pin access), peak 34.1 GB.
+
+Final ECO
+---------
+
+On the flow's own extraction of the routed database (func constraints, SS and FF loaded):
+
+- before: func SS setup -28.8 ps (TNS -358.5 ps), hold +21.8 ps at SS and +5.6 ps at FF; r09 read -28.6 ps at this point;
+- data-path swaps: 31 failing endpoints, 19 cells to SLVT, then +3.4 ps with none failing, so the capture-leaf pass had nothing to do;
+- clock slew: one clock net over 55 ps; its driver took the faster flavour and the net stayed over;
+- signal slew: 43 nets over 300 ps, 38 drivers to SLVT, 22 nets still over 300 ps. Most are the fanout split's own buffers: repair_design gave the split BUFx2 buffers of 64 loads each, and did not go back over the nets that it had made; on the global-route estimate those nets already read 350 to 409 ps (43 BUFx2 nets with 32 or more loads over 220 ps). The faster flavour took each by 40 to 50 ps, which leaves the worst near 357 ps.
+- shift session: nothing to swap; shift SS setup +48.4 ps, hold +5.6 ps at FF.
+
+Change for the next run (not in this run): the global-route stage's design repair runs twice, the second time for the nets that the first one made, and then sizes the buffers that drive 32 or more loads until their nets read at most 220 ps on the estimate (0.32 ns / 1.45, the largest ratio of extraction to estimate of such nets in release 1.0; `flow/grt_fanout.tcl`). Tried in an analysis session on this run's global-route database: the second repair found 44 slew violations and inserted 69 buffers in 35 nets with 40 resizes; the sizing then took 34 nets of 32 or more loads from over 220 ps with 46 resizes and left one at 228.0 ps. 18 signal nets of any size still read over 272 ps (the repair's target at its 15% margin) after it; the session did not route or time the result.
