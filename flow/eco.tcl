@@ -446,15 +446,9 @@ proc eco_port_offset { names } {
 }
 
 # The slowest edge on any pin of a net, in ps, at the loaded corners.
+source [file join $::env(FLOW_DIR) grt_fanout.tcl]
 proc eco_net_edge { db_net } {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [sta::find_net [$db_net getName]]] {
-    set slew [get_property $pin slew_max]
-    if { [string is double -strict $slew] } {
-      set worst [expr { max($worst, $slew) }]
-    }
-  }
-  return $worst
+  return [grt_fanout::edge $db_net]
 }
 
 proc eco_leaf_registers { leaf } {
