@@ -97,3 +97,32 @@ On the flow's own extraction of the routed database (func constraints, SS and FF
 - shift session: nothing to swap; shift SS setup +48.4 ps, hold +5.6 ps at FF.
 
 Change for the next run (not in this run): the global-route stage's design repair runs twice, the second time for the nets that the first one made, and then sizes the buffers that drive 32 or more loads until their nets read at most 220 ps on the estimate (0.32 ns / 1.45, the largest ratio of extraction to estimate of such nets in release 1.0; `flow/grt_fanout.tcl`). Tried in an analysis session on this run's global-route database: the second repair found 44 slew violations and inserted 69 buffers in 35 nets with 40 resizes; the sizing then took 34 nets of 32 or more loads from over 220 ps with 46 resizes and left one at 228.0 ps. 18 signal nets of any size still read over 272 ps (the repair's target at its 15% margin) after it; the session did not route or time the result.
+
+Sign-off
+--------
+
+`signoff run signoff/smw.toml -j 12 --record` on this run's final database (36 min; runs/signoff.csv renewed from it): SIGNOFF FAIL, 26 checks passed. The one failed item was the pending row for slack, which had nothing left to cover, and was then removed; electrical is open::
+
+    check        r10                                                        release 1.0
+    slack        every item passes                                          -5.8 ps func SS, -7.2 ps shift FF
+      func SS    setup +3.4 ps (hold_part_q[996] to g_control[2].part_q[303]), hold +21.8 ps
+      func FF    setup +170.8 ps, hold +5.6 ps (u_hazard.h0_base[27] to h1_base[27])
+      shift SS   setup +48.4 ps (core_rst_n to evt_valid), removal +32.5 ps
+      shift FF   hold +5.6 ps
+    electrical   slew at SS 0.357 ns on 429 pins (open); FF 0.302, TT 0.291   0.331 ns at FF on 19 pins
+    clocks       clock-pin slew 46.2 ps at TT; port registers 22.6 / 32.5 ps  53.6 ps; 19.7 / 34.8 ps
+    ir           VDD 1.36%, VSS 1.18%                                        1.39%, 1.18%
+    power        54.3 mW                                                     53.8 mW
+    routing, drc, lvs, rtl, equiv, gatesim, mutants, crossings, sdc, goals: pass
+
+The electrical misses are all at SS, on the fanout split's nets (the worst, _096504_/B at 0.357 ns, behind a BUFx2 of 64 loads); the split took release 1.0's 88-load net from 0.331 ns to under the limit, FF's worst pin is now 0.302 ns.
+
+Own checks (`make own_checks` on this database): SLVT share 7.69%, hold buffers 3.70% (6,410), scan chains and groups, floorplan (54.0% placed, 57.5% final), clock-tree report (group means within 12.2 ps on core_clk and 8.5 ps on fabric_clk at SS), shift IR (VDD 0.295%, VSS 0.262% against 0.478% at 10.8 mW) pass, and each check fails on its bad input. The clock-slew check fails: 2 tree pins over 55 ps at SS, worst clock_slew_bal8_107/A at 62.5 ps on the fabric tree (55.2 ps at FF), against 132 pins on release 1.0.
+
+What this run decided
+---------------------
+
+- The setup margins after the tree and after global routing close func setup: the routed database read -28.8 ps before the ECO, as r09 did, but with the margin the threshold swaps had cells left and reached +3.4 ps.
+- Shift input hold is closed by the earlier minimum input delay of the shift repair (+5.6 ps at FF in both modes).
+- The fanout split fixes release 1.0's slew miss but makes new ones, because the stage's design repair does not revisit the nets that it creates; commit 0902e1c repairs twice and sizes the high-fanout buffers.
+- The tree of cb79c82 leaves 2 clock pins over the 55 ps target (release 1.0: 132).

@@ -34,5 +34,9 @@ Every run below was made with the flow at 8 threads. From r08 on, the timing fig
 | r09 | same, final stage of d3f83d3 | final with the threshold-swap ECO (func and shift sessions); whole sign-off run with --record and the own checks | +2.1 (func SS; -28.6 before the ECO) | 0 | within the func figure | shift FF -7.4 (hold, 2 endpoints) and -7.1 (removal, 2 endpoints) on input paths; func +23.2 (SS), +3.7 (FF) | | 0 in the database; sign-off DRC, LVS and routing pass | 84,836 | 12,575 | r09_closure.rst |
 | r10 trials | 3d7e0e2 RTL, r09's placement, tree-stage scripts of cb79c82 and earlier drafts | clock tree and split only (no timing repair), five versions; shift repair sessions on r09's tree | | | | shift SS +22.6 with the 185 ps setup margin at FF (638 hold buffers) | | | | | r10_tree_trials.rst |
 | release 1.0 | eb285f0 (3d7e0e2 RTL, flow of 612922a), fresh clone, `make signoff` then `signoff run --release` | whole flow, sign-off and own checks | -5.8 (func SS, 1 endpoint) | -0.006 | no miss | shift FF -7.2 (m_axi_awready to a read enable); removal +1.5; 7,303 hold buffers | 0 | 0 router violations (26,847, 2,633, 1,616, 34, 5, 5, 0); sign-off DRC and LVS pass | 85,563 | 12,625 | release_1.0.rst |
+| r10 | 3d7e0e2 RTL, r09's placement; tree stage of the r10 trial (cb79c82, 3 threads); mode sessions and global route of fa36446 and a901780 | func SS repair with 20 ps margin after the tree, then the other mode sessions | +20.1 (func SS) | 0 | within the func figure | +1.9 (func and shift FF, after the margin's faster cells) | | | | | r10_route_and_signoff.rst |
+| r10 | same | global route and repair (fanout split at 64 loads, 20 ps setup margin); both modes at both corners on global-route parasitics | -8.6 (func SS, 13 endpoints); flow view -11.1 | | within the func figure | func FF +9.8, shift FF +7.8 | 0 | | | | r10_route_and_signoff.rst |
+| r10 | same | detailed route at 12 threads, six passes, 2 h 34 min (26,905, 2,546, 1,321, 20, 4, 0) | | | | | | 0 router violations | | | r10_route_and_signoff.rst |
+| r10 | same, final stage of 0dd2375 (ECO with the capture-leaf and edge passes) | final with the ECO; whole sign-off run with --record and the own checks | +3.4 (func SS; -28.8 before the ECO) | 0 | within the func figure | +5.6 (func and shift FF), shift removal +32.5 at SS; 6,410 hold buffers | 0 | 0 router violations; sign-off DRC, LVS and routing pass; slew at SS 0.357 ns on 429 pins (open) | 84,975 | 12,616 | r10_route_and_signoff.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
