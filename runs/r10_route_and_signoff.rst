@@ -126,3 +126,7 @@ What this run decided
 - Shift input hold is closed by the earlier minimum input delay of the shift repair (+5.6 ps at FF in both modes).
 - The fanout split fixes release 1.0's slew miss but makes new ones, because the stage's design repair does not revisit the nets that it creates; commit 0902e1c repairs twice and sizes the high-fanout buffers.
 - The tree of cb79c82 leaves 2 clock pins over the 55 ps target (release 1.0: 132).
+
+`make handoff` (with the final database marked as made) built every view from this database and the sign-off run above; the view check passes and fails on its bad input. The per-mode IR maps are runs/r10_ir_func_VDD.png, runs/r10_ir_func_VSS.png, runs/r10_ir_shift_VDD.png and runs/r10_ir_shift_VSS.png.
+
+A trial of the next global-route stage (commit 0902e1c) on this run's tree was started at 4 threads near the end of the session; its second design repair added 103 buffers in 52 nets, the sizing resized 37 buffers and left 5 nets of 32 or more loads over 220 ps (two at 320 ps), and its timing repair started at -101.0 ps (this run: -173.2 ps). It had not finished when this record was written, and its result is not judged here.

@@ -12,7 +12,7 @@ The picture is the routed design of run r10 (signal and clock wiring, supply gri
 - slack (now passing in every mode and corner): func setup at SS +3.4 ps (-28.8 ps before the final ECO, which swapped 19 cells to SLVT), hold +5.6 ps at FF in both modes, shift SS setup +48.4 ps, removal +32.5 ps.
 - Passed: routing (six router passes to 0), DRC, LVS, IR (func 1.36% on VDD, 1.18% on VSS), rtl, equiv, gatesim, mutants, crossings, clocks (clock-pin slew 46.2 ps at TT, port registers within 22.6 ps and 32.5 ps of their means at SS), power (54.3 mW), sdc and goals among them.
 
-Own checks on r10's database: the SLVT share (7.69%), hold-buffer area (3.70%), chain and group balance, floorplan (54.0% placed), the clock-tree report, the scan checks pass, and each check fails on its bad input; the clock-slew check fails with 2 tree pins over the flow's 55 ps at SS (worst 62.5 ps at a balance buffer of the fabric tree; 55.2 ps at FF), against 132 on release 1.0.
+Own checks on r10's database (`make own_checks`): the SLVT share (7.69%), hold-buffer area (3.70%), chain and group balance, floorplan (54.0% placed), shift IR (VDD 0.295%, VSS 0.262% against 0.478%), the scan shift simulation through all 16 chains and the clock-tree report pass, and each check fails on its bad input; the clock-slew check fails with 2 tree pins over the flow's 55 ps at SS (worst 62.5 ps at a balance buffer of the fabric tree; 55.2 ps at FF), against 132 on release 1.0. `make handoff` built every view from r10's database and its view check passes and fails on its bad input; r10's per-mode IR maps are `runs/r10_ir_*.png`, its bump map equals `runs/r08_bumps.png`.
 
 ## RTL freeze
 
