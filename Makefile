@@ -58,7 +58,7 @@ $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc 
 MODE_SCRIPTS = flow/mode_timing.tcl constraints/smw_shift.sdc
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/late.mk flow/cts_pre.tcl \
   flow/cts_repair.tcl flow/cts_balance.tcl flow/clock_slew.tcl $(SDC_FILES) $(MODE_SCRIPTS)))
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/late.mk flow/grt_pre.tcl flow/grt_fanout.tcl flow/grt_layers.tcl \
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/late.mk flow/grt_pre.tcl flow/grt_fanout.tcl flow/grt_clock.tcl flow/clock_slew.tcl flow/grt_layers.tcl \
   $(MODE_SCRIPTS)))
 # The router runs its iterations to its own end (no end iteration is given),
 # alone on the machine at 12 threads: its first pass peaked at 27.9 GB at 8.

@@ -61,9 +61,17 @@ namespace eval grt_fanout {
           if { $master eq "" } {
             break
           }
+          set old [[$inst getMaster] getName]
           replace_cell [$inst getName] $master
+          set new_slew [edge $net]
+          # A size that does not speed the net up is taken back, and the
+          # net is named below: its edge is not the driver's to mend.
+          if { $new_slew >= $slew } {
+            replace_cell [$inst getName] $old
+            break
+          }
           incr resized
-          set slew [edge $net]
+          set slew $new_slew
         }
       }
       if { $slew > $target } {
