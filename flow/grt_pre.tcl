@@ -24,30 +24,26 @@ set_max_fanout 64 [current_design]
 #
 # HIGH-FANOUT DRIVERS AND CLOCK REPEATERS
 # The drivers of high-fanout nets are then sized for the extraction
-# (flow/grt_fanout.tcl), and a clock net that is slow for want of a repeater
-# gets one (flow/grt_clock.tcl). Both read the global-route estimate, which
-# the nets made by the design repair have only once the stage has legalized
-# and routed them: in the trial of this stage on r10's tree, sizing right
-# after the design repair read two of its new nets at 320.0 ps and took
-# their buffers to BUFx16f, where a placement estimate reads 40 ps. Both
-# therefore run just before the timing repair, after the stage's
-# incremental global route and its new estimate; the legalization and
-# incremental route after the timing repair take the new and resized cells.
+# (flow/grt_fanout.tcl), and a long clock net of one load gets a repeater
+# (flow/grt_clock.tcl); the stage's legalization and incremental global
+# route that follow the design repair take the new and resized cells. A
+# try of both just before the timing repair instead stopped that repair
+# with EST-0104 (inconsistent parasitics state) after the sizing. Two nets
+# that the second design repair makes read 320.0 ps to the sizing, before
+# and after their global route, behind buffers that it had already made
+# BUFx16f (a placement estimate reads 40 ps); a size that does not speed a
+# net up is therefore taken back, and such a net is named in the log.
 source [file join [file dirname [info script]] grt_fanout.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] grt_clock.tcl]
 if { [info procs ::orfs_repair_design_helper] eq "" } {
   rename ::repair_design_helper ::orfs_repair_design_helper
-  rename ::repair_timing_helper ::orfs_repair_timing_helper
 }
 proc ::repair_design_helper { } {
   ::orfs_repair_design_helper
   ::orfs_repair_design_helper
-}
-proc ::repair_timing_helper { args } {
   ::grt_fanout::size_drivers 32 220.0
-  ::grt_clock::repeat 50.0
-  ::orfs_repair_timing_helper {*}$args
+  ::grt_clock::repeat
 }
 
 # SETUP MARGIN
