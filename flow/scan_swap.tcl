@@ -38,6 +38,13 @@ foreach inst [$block getInsts] {
 # The instance is rebuilt under its own name because swapMaster needs matching
 # pins. SI joins SE on scan_en until the stitch after global placement, so
 # that no scan pin floats and the placer sees no extra net.
+#
+# The timing graph left by the floorplan's repair is dropped first: kept, it
+# is updated at every connect, which with SE and SI joining scan_en one flop
+# at a time took 12 of this script's 17 seconds. Nothing later in the stage
+# times the design, and a timing command rebuilds the graph when it needs it.
+sta::network_changed_non_sdc
+
 set swapped 0
 foreach {inst new_master_name} $swaps {
   set new_master [$db findMaster $new_master_name]

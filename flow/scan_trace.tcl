@@ -1,42 +1,47 @@
 proc scan_clock_path {iterm} {
-  set gates {}
-  set inverted 0
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inverted $gates]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-        break
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    switch -regexp -- [[$inst getMaster] getName] {
-      {^ICG} {
-        lappend gates $inst
-        set net [[$inst findITerm CLK] getNet]
-      }
-      {^(BUF|HB)} {
-        set net [[$inst findITerm A] getNet]
-      }
-      {^(INV|CKINV)} {
-        set inverted [expr {!$inverted}]
-        set net [[$inst findITerm A] getNet]
-      }
-      default {
-        break
-      }
+  return [scan_clock_net_path [$iterm getNet]]
+}
+
+# Paths are kept per net for the life of the session, so a caller must trace
+# every clock before it changes a clock net.
+proc scan_clock_net_path {net} {
+  global scan_clock_paths
+  if {![info exists scan_clock_paths($net)]} {
+    set scan_clock_paths($net) [scan_clock_trace_net $net]
+  }
+  return $scan_clock_paths($net)
+}
+
+proc scan_clock_trace_net {net} {
+  if {$net eq "NULL"} {
+    return [list "" 0 {}]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list [$bterm getName] 0 {}]
     }
   }
-  return [list "" $inverted $gates]
+  foreach candidate [$net getITerms] {
+    if {![$candidate isOutputSignal]} {
+      continue
+    }
+    set inst [$candidate getInst]
+    switch -regexp -- [[$inst getMaster] getName] {
+      {^ICG} {
+        lassign [scan_clock_net_path [[$inst findITerm CLK] getNet]] port inverted gates
+        return [list $port $inverted [linsert $gates 0 $inst]]
+      }
+      {^(BUF|HB)} {
+        return [scan_clock_net_path [[$inst findITerm A] getNet]]
+      }
+      {^(INV|CKINV)} {
+        lassign [scan_clock_net_path [[$inst findITerm A] getNet]] port inverted gates
+        return [list $port [expr {!$inverted}] $gates]
+      }
+    }
+    break
+  }
+  return [list "" 0 {}]
 }
 
 proc scan_net_value {net values_name} {
