@@ -1,9 +1,9 @@
 SMW integration
 ===============
 
-SMW is delivered to the chip as one hard block, ``smw_top``. It is a flat ASAP7 layout of 85,563 placed cells (release 1.0) and 14 register-file macros, with its pins on the west, north and east edges, its supply on M8 and M9, and a 20 x 20 um keep-out that stays open on M1 to M7 for the chip's process and voltage monitor. The chip team takes the block from the views listed below and from nothing else. Behaviour at the ports is given in the SMW interface, and the design itself in the SMW specification.
+SMW is delivered to the chip as one hard block, ``smw_top``. It is a flat ASAP7 layout of 85,098 placed cells (release 1.1) and 14 register-file macros, with its pins on the west, north and east edges, its supply on M8 and M9, and a 20 x 20 um keep-out that stays open on M1 to M7 for the chip's process and voltage monitor. The chip team takes the block from the views listed below and from nothing else. Behaviour at the ports is given in the SMW interface, and the design itself in the SMW specification.
 
-The block is not signed off. Figures here come from release 1.0 (commit eb285f0), routed to zero router violations and taken through a whole sign-off run, or from an earlier run where they name it; every figure may change with the final run. The views are rebuilt from the final database by ``make handoff``.
+Release 1.1 (commit 8346384) is signed off: a release run of the sign-off on a build from a clean checkout passed every check. Figures here come from release 1.1 unless they name an earlier run. The views are rebuilt from the final database by ``make handoff``.
 
 Views
 -----
@@ -32,25 +32,25 @@ The abstract is checked against the netlist, the pin table and the timing models
 Outline and pins
 ----------------
 
-The outline is 152.55 x 198.45 um (r07). The south edge has no pins. Every signal pin is a single 0.024 um wide, 0.084 um deep shape on the die edge. The table gives the ports of each side and the span that they take along it, measured from the south end of the west and east edges and from the west end of the north edge (r07).
+The outline is 152.604 x 198.45 um. The south edge has no pins. Every signal pin is a single 0.024 um wide, 0.084 um deep shape on the die edge. The table gives the ports of each side and the span that they take along it, measured from the south end of the west and east edges and from the west end of the north edge.
 
 ===== ===== ====== ======================================================== =================
 side  layer pins   ports                                                    span (um)
 ===== ===== ====== ======================================================== =================
-west  M4    330    ``core_clk``, ``core_rst_n``, result port, event port    16.524 to 171.756
-north M5    54     load-hazard port (west half)                             9.132 to 76.044
-north M5    35     ``scan_en``, ``scan_phase``, ``scan_in``, ``scan_out``   76.332 to 149.772
-east  M4    646    ``fabric_clk``, ``fabric_rst_n``, AXI write master       14.508 to 144.012
+west  M4    330    ``core_clk``, ``core_rst_n``, result port, event port    51.996 to 146.748
+north M5    54     load-hazard port                                         3.324 to 18.588
+north M5    35     ``scan_en``, ``scan_phase``, ``scan_in``, ``scan_out``   84.252 to 94.044
+east  M4    646    ``fabric_clk``, ``fabric_rst_n``, AXI write master       5.916 to 191.676
 ===== ===== ====== ======================================================== =================
 
-Each side holds its ports in the order of the top level's port list, every bus in bit order, at a spacing of 0.25 um (0.288 um after snapping to the M4 and M5 tracks). The order is set by the flow (``flow/pins.tcl``) from run r08 on; r07's pins, which the spans above describe, were in the pin placer's order with the buses interleaved. The exact order, layer and offset of every pin is the committed table ``scripts/handoff/smw_top.boundary``, generated from the final database with ``make handoff_table``. The check holds the abstract to that table pin by pin, so a run that moves any pin fails the check until the table is renewed.
+Each side holds its ports in the order of the top level's port list, every bus in bit order, at a spacing of 0.25 um (0.288 um after snapping to the M4 and M5 tracks). The order is set by the flow (``flow/pins.tcl``). The exact order, layer and offset of every pin is the committed table ``scripts/handoff/smw_top.boundary``, generated from the final database with ``make handoff_table``. The check holds the abstract to that table pin by pin, so a run that moves any pin fails the check until the table is renewed.
 
 Obstructions and keep-out
 -------------------------
 
 M1 to M7 are obstructed over the whole outline except in the keep-out and in a notch of one routing pitch around each pin, which keeps the pins reachable from outside. Obstructions that cover a pin leave the router no access point at the chip (DRT-0073), so the check fails on them. M8 carries only the block's supply straps, which are given as they are drawn.
 
-The keep-out spans (30.51, 39.69) to (50.51, 59.69) um (r07). The block places no cell there and routes nothing on M1 to M7, which ``make handoff`` checks on the database before it writes the abstract. Only the block's M8 and M9 supply straps cross it.
+The keep-out spans (30.521, 39.69) to (50.521, 59.69) um. The block places no cell there and routes nothing on M1 to M7, which ``make handoff`` checks on the database before it writes the abstract. Only the block's M8 and M9 supply straps cross it.
 
 Supply and monitor access
 -------------------------
@@ -60,23 +60,26 @@ VDD and VSS straps run on M9 upright and on M8 across. From run r08 on, the M9 s
 Bumps
 -----
 
-The bumps land on the M9 straps in a checkerboard of 16 um pads at a 50 um pitch, centred on the die, with every column and row that fits a whole pad: three columns and four rows, six bumps of each net, from run r08 on (r07's script made three rows, five VDD and four VSS bumps). Each bump feeds the M9 straps of its net wholly under its pad, which are the power sources of the sign-off drop analysis. The map ``smw_top_bumps.png`` shows them with the straps and the keep-out. The bumps of r07 are listed below.
+The bumps land on the M9 straps in a checkerboard of 16 um pads at a 50 um pitch, centred on the die, with every column and row that fits a whole pad: three columns and four rows, six bumps of each net. Each bump feeds the M9 straps of its net wholly under its pad, which are the power sources of the sign-off drop analysis. The map ``smw_top_bumps.png`` shows them with the straps and the keep-out, and ``smw_top_bumps.csv`` lists them.
 
 ==== ======== ======== ============
 net  x (um)   y (um)   feed points
 ==== ======== ======== ============
-VDD  26.275   49.225   2
-VDD  126.275  49.225   2
-VDD  76.275   99.225   2
-VDD  26.275   149.225  2
-VDD  126.275  149.225  2
-VSS  76.275   49.225   2
-VSS  26.275   99.225   2
-VSS  126.275  99.225   2
-VSS  76.275   149.225  2
+VDD  26.302   24.225   2
+VDD  126.302  24.225   2
+VDD  76.302   74.225   2
+VDD  26.302   124.225  2
+VDD  126.302  124.225  2
+VDD  76.302   174.225  2
+VSS  76.302   24.225   2
+VSS  26.302   74.225   2
+VSS  126.302  74.225   2
+VSS  76.302   124.225  2
+VSS  26.302   174.225  2
+VSS  126.302  174.225  2
 ==== ======== ======== ============
 
-Note that the pad of the VDD bump at (26.275, 49.225) reaches over the west part of the keep-out. It lies above M9 and takes nothing from the monitor's layers.
+No pad reaches over the keep-out.
 
 Clocks and port budgets
 -----------------------
@@ -105,17 +108,17 @@ every port, ``scan_en`` and ``scan_phase`` too    ``scan_clk``   1000         sh
 
 In func ``scan_en`` and ``scan_phase`` are held at 0, and the scan ports are not timed. Paths between the two functional clocks and from the reset pins are bounded to 943 ps and have no hold check. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. Cell and net delays are derated by 5% early and late, and the register files by 10%.
 
-The timing models replace these budgets at the chip. Each is written in an OpenROAD session of its own from the final database, sign-off's parasitics and the effective constraints of its mode and corner without the driving cell, because ``write_timing_model`` would count the driver into every arc. They give setup and hold at each input pin and clock to output at each output pin against the clock at the block's pin, with the block's insertion delay included. The reset pins also have combinational arcs to the outputs that they gate. The clock insertion that the models give is as follows (r07).
+The timing models replace these budgets at the chip. Each is written in an OpenROAD session of its own from the final database, sign-off's parasitics and the effective constraints of its mode and corner without the driving cell, because ``write_timing_model`` would count the driver into every arc. They give setup and hold at each input pin and clock to output at each output pin against the clock at the block's pin, with the block's insertion delay included. The reset pins also have combinational arcs to the outputs that they gate. The clock insertion that the func models of release 1.1 give (their minimum and maximum clock tree paths, rising edge) is as follows.
 
 ============== =============== ==============
 corner         ``core_clk``    ``fabric_clk``
 ============== =============== ==============
-SS             388 to 505 ps   256 to 409 ps
-TT             287 to 382 ps   187 to 292 ps
-FF             230 to 313 ps   149 to 230 ps
+SS             339 to 476 ps   379 to 541 ps
+TT             253 to 355 ps   280 to 404 ps
+FF             205 to 287 ps   224 to 326 ps
 ============== =============== ==============
 
-For the shift models the single ``scan_clk`` is written as two clocks of the same waveform, one on each pin, because ``write_timing_model`` would otherwise give every arc of ``scan_clk`` to both pins. Each shift arc therefore names the pin whose tree clocks its register, and the insertion of each pin is as in func. The open hold misses of the block show in the models, so that in r07 ``res_valid`` asks for 338 ps of hold after ``core_clk`` at SS.
+For the shift models the single ``scan_clk`` is written as two clocks of the same waveform, one on each pin, because ``write_timing_model`` would otherwise give every arc of ``scan_clk`` to both pins. Each shift arc therefore names the pin whose tree clocks its register, and the insertion of each pin is as in func.
 
 Resets
 ------
@@ -129,35 +132,35 @@ Scan
 
 Scan is entered with ``scan_en`` at 1 and ``scan_clk`` on both clock pins. The test controller counts ``scan_phase`` through 0, 1, 2 and 3, one step a ``scan_clk`` cycle. Each pin registers ``scan_phase`` on its own clock and gates four flop groups, and group g is clocked at the edge after the one that registered g. Each group therefore shifts at 100 MHz, 2.5 ns after the group before it. Capture uses the functional clocks with ``scan_en`` low.
 
-The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``, and chain c holds flops of group c / 4 only. The scan flops (SDFHx1) have only an inverting output, so a chain can invert. A ``DLLx1`` lockup latch stands wherever a chain passes from one pin's flops to the other's. The chains of r07 are listed below.
+The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``, and chain c holds flops of group c / 4 only. The scan flops (SDFHx1) have only an inverting output, so a chain can invert. A ``DLLx1`` lockup latch stands wherever a chain passes from one pin's flops to the other's. The chains of release 1.1 are listed below.
 
 ===== ====== ======== ======== ===========
 chain group  flops    lockups  inverting
 ===== ====== ======== ======== ===========
-0     0      958      0        no
-1     0      958      0        no
-2     0      958      1        no
-3     0      958      1        no
-4     1      963      0        yes
-5     1      964      0        no
-6     1      963      1        yes
-7     1      964      1        no
-8     2      961      0        yes
-9     2      962      0        no
-10    2      962      1        no
-11    2      962      1        no
-12    3      963      0        yes
-13    3      964      0        no
-14    3      964      1        no
-15    3      964      1        no
+0     0      966      0        no
+1     0      966      0        no
+2     0      966      1        no
+3     0      966      1        no
+4     1      965      0        yes
+5     1      965      0        yes
+6     1      965      1        yes
+7     1      966      1        no
+8     2      965      0        yes
+9     2      965      0        yes
+10    2      965      0        yes
+11    2      966      1        no
+12    3      966      0        no
+13    3      966      0        no
+14    3      966      1        no
+15    3      966      1        no
 ===== ====== ======== ======== ===========
 
-A load therefore takes 964 group shifts, 9.64 us at 100 MHz a group (r07). 31 flops are not scanned: the four ``scan_phase`` registers, 25 synchronizer first stages and the two reset-release flops of the reset synchronizers, which have an asynchronous reset and no scan twin. A shift simulation of the final netlist of r07 flushes all 16 chains.
+A load therefore takes 966 group shifts, 9.66 us at 100 MHz a group. 31 flops are not scanned: the four ``scan_phase`` registers, 25 synchronizer first stages and the two reset-release flops of the reset synchronizers, which have an asynchronous reset and no scan twin. A shift simulation of the final netlist of release 1.1 flushes all 16 chains.
 
 Power
 -----
 
-Power at TT with the bench workload is 53.8 mW in func (release 1.0), which is the peak, and 10.7 mW in shift (release 1.0, the project's own shift activity). The static drop maps are drawn with each mode scaled to 1.25 times the peak for the chip's grid planning. At the measured power the drop is 1.39% on VDD and 1.18% on VSS in func, and 0.274% and 0.248% in shift (release 1.0), within the specification's 2.4% and its shift share of 0.479%.
+Power at TT with the bench workload is 54.4 mW in func, which is the peak, and 10.8 mW in shift (the project's own shift activity), both on release 1.1. The static drop maps are drawn with each mode scaled to 1.25 times the peak for the chip's grid planning. At the measured power the drop is 1.36% on VDD and 1.19% on VSS in func, and 0.299% and 0.254% in shift, within the specification's 2.4% and its shift share of 0.478%.
 
 Estimates
 ---------
@@ -171,9 +174,8 @@ These figures rest on estimates and must be read as such:
 Open items
 ----------
 
-The run that delivers the final views must close or carry these, as release 1.0 left them:
+Release 1.1 leaves no check open. These points need the chip team's attention:
 
-* Functional setup at SS misses by 5.8 ps on one ingress-to-iterator path inside the block. No port path is affected.
-* ``m_axi_awready`` misses shift-mode hold at FF by 7.2 ps into a register file's read enable. Every other shift path passes.
-* One internal net with 88 loads exceeds the 0.32 ns signal slew limit at FF (0.331 ns).
-* The pin order is the top level's, and the pins' positions come from the flow's pin placement; the pin table is checked against each final run by ``make handoff``.
+* Functional setup at SS passes by 1.6 ps on one scheduler-to-merge path inside the block, after the final threshold-swap ECO.
+* Hold at FF passes by 5.0 ps in both modes. A chip that times the block flat, with its own clock tree and parasitics around it, should check that margin again.
+* The pin order is the top level's, and the pins' positions come from the flow's pin placement. The pin table is checked against each final run by ``make handoff``.

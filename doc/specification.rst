@@ -504,7 +504,7 @@ In func the flops clock at 1.06 GHz (core) and 800 MHz (fabric) with 80% left on
 
 By this estimate the functional workload sets the peak, because the stagger holds each group to 100 MHz in shift. Both powers are measured from the workload run and the shift script, and the larger is the peak.
 
-Measured on the final database of run r07 at the typical corner, the functional workload draws 58.9 mW (clock network 18.4 mW, macros 13.4 mW, leakage 0.14 mW) and shift 11.2 mW, so the functional workload sets the peak. On run r08's final database sign-off measures 53.4 mW in func (macros 13.5 mW, the clock tree's own cells 11.3 mW, leakage 0.13 mW). The functional figure is above the estimate mainly in the clock network, whose buffers and gated branches the estimate left out, and shift is below it because the macros see few accesses. The shift limit at its measured power is 2.4% x 11.2 / 58.9 = 0.457%.
+Measured on the final database of run r07 at the typical corner, the functional workload draws 58.9 mW (clock network 18.4 mW, macros 13.4 mW, leakage 0.14 mW) and shift 11.2 mW, so the functional workload sets the peak. On run r08's final database sign-off measures 53.4 mW in func (macros 13.5 mW, the clock tree's own cells 11.3 mW, leakage 0.13 mW). The functional figure is above the estimate mainly in the clock network, whose buffers and gated branches the estimate left out, and shift is below it because the macros see few accesses. The shift limit at its measured power is 2.4% x 11.2 / 58.9 = 0.457%. On the final database of release 1.1 sign-off measures 54.4 mW in func and the shift script 10.8 mW, so func sets the peak and the shift limit is 2.4% x 10.8 / 54.4 = 0.478%.
 
 IR budget
 ~~~~~~~~~

@@ -4,15 +4,15 @@ SMW takes store vectors from the execute stage of a vector DSP core, merges them
 
 ![Routed design](runs/r11_final.png)
 
-The picture is the routed design of run r11 (signal and clock wiring, supply grid hidden; drawn by `flow/layout_image.tcl`): the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left. The placed design of r05 over its placement density is `runs/smw_place.png`.
+The picture is the routed design of release 1.1 (signal and clock wiring, supply grid hidden; drawn by `flow/layout_image.tcl`; the release's database gives the picture of run r11 byte for byte): the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left. The placed design of r05 over its placement density is `runs/smw_place.png`.
 
-**Status: run r11 signed off (SIGNOFF PASS); no release signed off yet.** The latest routed run is r11 (`runs/r11_route_and_signoff.rst`): RTL 3d7e0e2 on r09's placement, r10's tree stage (commit cb79c82, made at 3 threads) and mode sessions, and the global route, detailed route and final stage of commit 5e8260e. Its first whole sign-off run (`signoff run signoff/smw.toml --record`, not a release run) passed 27 checks and failed only on the pending row for electrical, which had nothing left to cover; with that row and the own clock-slew row removed (signoff/pending is empty, commit e01fc87) the whole sign-off was run again on the same database: SIGNOFF PASS, 28 checks passed, none failed (`signoff run signoff/smw.toml -j 10 --record`, 28 min). Release 1.0 (commit eb285f0, `runs/release_1.0.rst`) is still the last release; r11 is not a release, and a release run from a clean checkout of the current commit has not been made, so the block as released is not signed off. Every figure in the targets table below is r11's unless its row names another run.
+**Status: release 1.1 (commit 8346384) is signed off: SIGNOFF PASS in a release run from a clean checkout.** A fresh clone of 8346384 with `build/` linked to an empty folder ran `make signoff` and then `signoff run signoff/smw.toml --release` (`runs/release_1.1.rst`): SIGNOFF PASS smw, 29 checks passed, none failed, the record check included. The flow took 5 h 3 min from an empty `build/` to the final database and repeated run r11's figures, from the tree stage's database (equal to the byte) to the router's passes and the final ECO. Every figure in the targets table below is release 1.1's unless its row names another run. Commits after 8346384 change only the run time of the scan hooks (0d02617, whose floorplan and placement databases equal the release's to the byte) and the records.
 
 - slack: func setup at SS +1.6 ps (-8.4 ps before the final ECO, which swapped one cell to SLVT and gave two core clock leaves a slower flavour), hold +5.0 ps at FF in both modes, +21.7 ps at SS, shift SS outputs +55.3 ps, removal +33.2 ps at SS and +14.1 ps at FF.
-- electrical: every signal pin within 0.32 ns at every corner (worst 0.298 ns at SS); r10's 429 pins over on the fanout split's nets are mended by the global-route stage's second design repair and high-fanout sizing.
-- Passed as well: routing (five router passes to 0), DRC, LVS, IR (func 1.36% on VDD, 1.19% on VSS), rtl, equiv, gatesim, mutants, crossings, clocks (clock-pin slew 45.9 ps at TT, port registers within 23.0 ps and 32.6 ps of their means at SS), power (54.4 mW), sdc and goals.
+- electrical: every signal pin within 0.32 ns at every corner (worst 0.298 ns at SS).
+- Passed as well: routing (five router passes to 0), DRC, LVS, IR (func 1.36% on VDD, 1.19% on VSS), rtl, equiv, gatesim, mutants, crossings, clocks (clock-pin slew 45.9 ps at TT, port registers within 23.0 ps and 32.6 ps of their means at SS), power (54.4 mW), sdc, goals and record.
 
-Own checks on r11's database (`make own_checks`): the SLVT share (7.64%), hold-buffer area (3.70%), chain and group balance, floorplan (54.0% placed), the clock-slew check (worst tree pin 53.3 ps at SS against the flow's 55 ps; r10 had 2 pins over at 62.5 ps), shift IR (VDD 0.299%, VSS 0.254% against 0.478% at 10.8 mW), the scan shift simulation through all 16 chains and the clock-tree report pass, and each check fails on its bad input. `make handoff` built every view from r11's database and its view check passes and fails on its bad input; r11's per-mode IR maps are `runs/r11_ir_*.png`, its bump map equals `runs/r08_bumps.png`.
+Own checks on the release database (run by `make signoff`): the SLVT share (7.64%), hold-buffer area (3.70%), chain and group balance, floorplan (54.0% placed), the clock-slew check (worst tree pin 53.3 ps at SS against the flow's 55 ps), shift IR (VDD 0.299%, VSS 0.254% against 0.478% at 10.8 mW), the scan shift simulation through all 16 chains and the clock-tree report pass, and each check fails on its bad input. `make handoff` built every view from the release database, and the view check passes and fails on its bad input; the per-mode IR maps are `runs/r11_ir_*.png`, which the release's maps equal byte for byte, and the bump map equals `runs/r08_bumps.png`.
 
 ## RTL freeze
 
@@ -24,30 +24,30 @@ The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a re
 |---|---|---|---|---|
 | throughput, vectors within a line | 100% of one a cycle | 100.0% | bench workload | met (RTL) |
 | load-hazard decision | at most 4 core cycles | 3 | bench, all runs | met (RTL) |
-| core clock at SS, 5% OCV | 0.943 ns, setup uncertainty 28 ps | +1.6 ps (u_scheduler.g_slice[3].hold_part_q[998] to u_merge.g_control[2].part_q[305]) after the threshold-swap ECO (one cell to SLVT, two clock leaves to RVT; -8.4 ps before it in the flow's view) | r11, signoff slack | met |
-| outputs at SS | port budgets | +61.4 ps (u_reset.fabric_pin_sync.q to res_ready) | r11, signoff slack | met |
-| fabric clock at SS | 1.25 ns, setup uncertainty 38 ps | no endpoint misses (the worst func endpoint is a core_clk path) | r11, signoff slack | met |
-| shift clock | 2.5 ns, setup uncertainty 75 ps | +55.3 ps at SS (core_rst_n to evt_valid); registers +441.2 ps | r11, signoff slack | met |
-| hold (SS, TT, FF), uncertainty 8 ps | no violation | func and shift +21.7 ps (SS; shift +20.2 ps), +10.9 ps (TT), +5.0 ps (FF); shift removal +33.2 ps at SS, +14.1 ps at FF | r11, signoff slack | met |
-| port budgets | res/evt 380 ps, lhz 425 ps, AXI 625 ps | in the SDC; sign-off's sdc, exceptions and constrained checks pass | r07, signoff | met (constraints) |
-| SLVT share | at most 25% of instances | 7.64% (6,502 of 85,098 instances) | r11 final netlist | met |
-| power, TT, bench workload | about 42 mW (estimate) | 54.4 mW | r11, signoff power | measured |
-| static IR per rail | 2.4% x mode power / peak (3% at 1.25 x peak) | func VDD 1.36%, VSS 1.19% (limit 2.4%); shift VDD 0.299%, VSS 0.254% (limit 0.478% at 10.8 mW against 54.4 mW) | r11, signoff ir and `scripts/shift_power_ir.tcl` | met |
-| scan chains | 16, four a group, lengths within 5% | 16 chains; chain check and the shift simulation through all 16 on the final netlist pass | release 1.0 final database and netlist | met |
-| scan groups | within 10% (plan: 4%) | check passes (3,864, 3,861, 3,861, 3,864 scan flops) | r11 final database | met |
-| clock-domain crossings | every crossing through its synchronizer | every item passes | r11, signoff crossings | met |
-| hold buffers | under 8% of cell area | 3.70% of cell area (6,414 buffers) | r11 final netlist | met |
-| die aspect | 1.3 (1.295 to 1.305) | 1.3004 (152.60 x 198.45 um, 30,284 um2 within the outline goal of 30,120 to 30,425 um2) | r11, signoff | met |
-| utilization | 54% with taps and macros at RTL freeze, on the placed design | 54.0% placed (own check passes), 57.6% final | r11 (r09's placement) | met |
-| size | about 50,000 instances before scan (estimate) | 75,669 cells by sign-off's synthesis count | r07, signoff size | planned size corrected |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20; the survivor proved equivalent | r11, signoff mutants; `make formal` | met |
-| clock groups | group means within the 30 ps skew allowance | core_clk 14.6 ps, fabric_clk 8.8 ps at SS | r11 final database, `scripts/clock_report.tcl` | met |
-| clock-pin slew | 60 ps at TT | 45.9 ps, no clock pin over; port registers within 23.0 ps of the core_clk mean (limit 47.2 ps) and 32.6 ps of the fabric_clk mean (limit 62.5 ps) at SS; the flow's own 55 ps target at SS and FF on every tree pin: 53.3 ps worst at SS | r11, signoff clocks; own clock-slew check | met |
-| signal slew | 0.32 ns at every corner | 0.298 ns at SS, 0.263 ns at TT, 0.272 ns at FF, no pin over | r11, signoff electrical | met |
-| routing | no overflow, no router violation | no overflow; 0 router violations after five passes | r11, signoff routing | met |
-| DRC, LVS | clean | sign-off DRC and LVS pass (metal traced to the cells' pins, macros as LEF black boxes) | r11, signoff | met |
+| core clock at SS, 5% OCV | 0.943 ns, setup uncertainty 28 ps | +1.6 ps (u_scheduler.g_slice[3].hold_part_q[998] to u_merge.g_control[2].part_q[305]) after the threshold-swap ECO (one cell to SLVT, two clock leaves to RVT; -8.4 ps before it in the flow's view) | release 1.1, signoff slack | met |
+| outputs at SS | port budgets | +61.4 ps (u_reset.fabric_pin_sync.q to res_ready) | release 1.1, signoff slack | met |
+| fabric clock at SS | 1.25 ns, setup uncertainty 38 ps | no endpoint misses (the worst func endpoint is a core_clk path) | release 1.1, signoff slack | met |
+| shift clock | 2.5 ns, setup uncertainty 75 ps | +55.3 ps at SS (core_rst_n to evt_valid); registers +441.2 ps | release 1.1, signoff slack | met |
+| hold (SS, TT, FF), uncertainty 8 ps | no violation | func and shift +21.7 ps (SS; shift +20.2 ps), +10.9 ps (TT), +5.0 ps (FF); shift removal +33.2 ps at SS, +14.1 ps at FF | release 1.1, signoff slack | met |
+| port budgets | res/evt 380 ps, lhz 425 ps, AXI 625 ps | in the SDC; sign-off's sdc, exceptions and constrained checks pass | release 1.1, signoff | met (constraints) |
+| SLVT share | at most 25% of instances | 7.64% (6,502 of 85,098 instances) | release 1.1 final netlist | met |
+| power, TT, bench workload | about 42 mW (estimate) | 54.4 mW | release 1.1, signoff power | measured |
+| static IR per rail | 2.4% x mode power / peak (3% at 1.25 x peak) | func VDD 1.36%, VSS 1.19% (limit 2.4%); shift VDD 0.299%, VSS 0.254% (limit 0.478% at 10.8 mW against 54.4 mW) | release 1.1, signoff ir and `scripts/shift_power_ir.tcl` | met |
+| scan chains | 16, four a group, lengths within 5% | 16 chains; chain check and the shift simulation through all 16 on the final netlist pass | release 1.1 final database and netlist | met |
+| scan groups | within 10% (plan: 4%) | check passes (3,864, 3,861, 3,861, 3,864 scan flops) | release 1.1 final database | met |
+| clock-domain crossings | every crossing through its synchronizer | every item passes | release 1.1, signoff crossings | met |
+| hold buffers | under 8% of cell area | 3.70% of cell area (6,414 buffers) | release 1.1 final netlist | met |
+| die aspect | 1.3 (1.295 to 1.305) | 1.3004 (152.60 x 198.45 um, 30,284 um2 within the outline goal of 30,120 to 30,425 um2) | release 1.1, signoff | met |
+| utilization | 54% with taps and macros at RTL freeze, on the placed design | 54.0% placed (own check passes), 57.6% final | release 1.1 | met |
+| size | about 50,000 instances before scan (estimate) | 75,819 cells by sign-off's synthesis count (69,567 without buffers and ties) | release 1.1, signoff size | planned size corrected |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20; the survivor proved equivalent | release 1.1, signoff mutants; `make formal` | met |
+| clock groups | group means within the 30 ps skew allowance | core_clk 14.6 ps, fabric_clk 8.8 ps at SS | release 1.1 final database, `scripts/clock_report.tcl` | met |
+| clock-pin slew | 60 ps at TT | 45.9 ps, no clock pin over; port registers within 23.0 ps of the core_clk mean (limit 47.2 ps) and 32.6 ps of the fabric_clk mean (limit 62.5 ps) at SS; the flow's own 55 ps target at SS and FF on every tree pin: 53.3 ps worst at SS | release 1.1, signoff clocks; own clock-slew check | met |
+| signal slew | 0.32 ns at every corner | 0.298 ns at SS, 0.263 ns at TT, 0.272 ns at FF, no pin over | release 1.1, signoff electrical | met |
+| routing | no overflow, no router violation | no overflow; 0 router violations after five passes | release 1.1, signoff routing | met |
+| DRC, LVS | clean | sign-off DRC and LVS pass (metal traced to the cells' pins, macros as LEF black boxes) | release 1.1, signoff | met |
 | coverage | 90% lines and branches | 99.7% lines, 98.3% branches | signoff coverage on 3d7e0e2 | met |
-| final netlist against the RTL | every register and macro input proved | passes; 15,599 of 15,621 registers and all macro inputs proved, the rest by random runs | r11, signoff rtl | met |
+| final netlist against the RTL | every register and macro input proved | passes; 15,599 of 15,621 registers and all macro inputs proved, the rest by random runs | release 1.1, signoff rtl | met |
 
 ## Building and testing
 
@@ -75,12 +75,11 @@ The own checks that `make signoff` runs through `scripts/open_item.sh` are the S
 
 ## What is open
 
-`signoff/pending` is empty: no check of r11's database fails (the second sign-off run above and `make own_checks`). What is still open:
+`signoff/pending` is empty, and release 1.1 passed every sign-off check and every own check. What is still open:
 
-- No release has been made from the current commit. Release 1.0 (eb285f0) failed slack and electrical; r11 closes both, but only a release run from a clean checkout with build/ empty (`make signoff`, then `signoff run signoff/smw.toml --release`) counts for a release, and it rebuilds every stage, the tree included.
-- r11 reused r10's tree stage, made at 3 threads in a trial and not at the Makefile's 8, and the mode sessions of fa36446; a rebuild from the committed files makes them again and may differ in detail. Its func setup margin at SS is +1.6 ps after the ECO, so a rebuilt tree may end on either side of zero.
-- A whole run of the flow takes most of a session on this machine (r11: global route with its repair and reports 46 min at 8 threads, the route stage 2 h 34 min at 12 threads, the final stage with the ECO and its mode reports 22 min, sign-off 34 min at 10 jobs; the tree stage and mode sessions, not run in r11, took about an hour in r10's trial), so a release run from an empty build/ takes about six hours and needs a session of its own, started at its beginning.
-- CI passed in 1,709 s (28.5 min) on its last run and in 1,470 s on the one before, against the aim of 20 minutes; most of it is the flow to the placed database.
+- The func setup margin at SS is +1.6 ps, reached only by the final ECO's threshold swaps (-8.4 ps before it). Any change to the RTL, the constraints or the flow must be taken through a whole run and its ECO again, and may land on either side of zero.
+- A whole run takes about six hours on this machine (release 1.1: 5 h 3 min from an empty `build/` to the final database, with the detailed route at 2 h 29 min at 12 threads, then 45 min of sign-off), so a release needs a session of its own, started at its beginning.
+- CI passed in 1,379 s (23 min) on the last run before commit 0d02617, against the aim of 20 minutes; most of it is the flow to the placed database. That commit cuts the scan hooks from about 2.5 min to under 5 s with the floorplan and placement databases unchanged to the byte, which CI has yet to measure.
 - The fakeregfile macros have typical-only timing views and enable-conditioned power written by a project script, so every figure that passes through them is an estimate, and they are black boxes in the GDS, DRC and LVS.
 
 ## Documents
