@@ -47,7 +47,7 @@ $(STAMPS)/$(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-SDC_FILES = constraints/smw_flow.sdc constraints/smw_func.sdc
+SDC_FILES = constraints/smw_flow.sdc constraints/smw_func.sdc constraints/smw_clock_limit.sdc
 SCAN_SCRIPTS = $(wildcard flow/scan_*.tcl)
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_LIST) $(SRAM_LIBS) $(SDC_FILES) flow/config.mk flow/synth_keep.tcl))

@@ -16,7 +16,5 @@ set test_inputs [get_ports {scan_en scan_phase[*]}]
 set_input_delay 0 -clock core_clk $test_inputs
 set_false_path -hold -from $test_inputs
 
-# Clock pins must stay within 60 ps of transition at the typical corner, and
-# the tree is built and repaired at the slow one, where transitions are
-# longer.
-set_max_transition -clock_path 50 [all_clocks]
+# CLOCK PATH TRANSITION
+source $::env(CONSTRAINTS_DIR)/smw_clock_limit.sdc

@@ -81,13 +81,13 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 
 # CLOCK PIN SLEW
-# Every pin of the tree must stay within the constraints' 55 ps at the slow
-# corner after routing (constraints/smw_clock_target.sdc). Clock nets over
-# 50 ps on placement parasitics are split (flow/clock_slew.tcl). The split
-# judges clock wires at the platform's resistance, not M5's: on r09's tree
-# those estimates lay within 8% of the final extraction for nine pins in ten,
-# while the M5 estimates that the tree stage had used missed 75 pins over
-# 55 ps after routing.
+# Every pin of the tree must stay within the constraints' clock-path limit
+# (55 ps) at the slow corner after routing. Clock nets over 50 ps on
+# placement parasitics, a repair target below the limit, are split
+# (flow/clock_slew.tcl). The split judges clock wires at the platform's
+# resistance, not M5's: on r09's tree those estimates lay within 8% of the
+# final extraction for nine pins in ten, while the M5 estimates that the tree
+# stage had used missed 75 pins over 55 ps after routing.
 source $::env(FLOW_DIR)/clock_slew.tcl
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

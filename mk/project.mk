@@ -145,7 +145,7 @@ own_floorplan:
 
 own_clock_slew:
 	$(OPEN_ITEM) clock_slew env RESULTS_DIR=$(abspath $(RESULTS)) ODB=$(abspath $(FINAL_DB)) \
-	  SPEF=$(abspath $(FINAL_SPEF)) EXTRA_SDC=$(abspath constraints/smw_clock_target.sdc) \
+	  SPEF=$(abspath $(FINAL_SPEF)) EXTRA_SDC=$(abspath constraints/smw_clock_limit.sdc) \
 	  OUT_DIR=$(abspath $(CLOCK_SLEW_OUT)) $(OPENROAD) scripts/check_clock_slew.tcl
 
 own_shift_ir:
@@ -180,7 +180,10 @@ own_bad_inputs:
 	  && grep -q 'chain_5_stray is in group 2' $(BAD_LOGS)/scan.log
 	! $(OPENROAD) -db $(RESULTS)/2_1_floorplan.odb scripts/check_floorplan.tcl > $(BAD_LOGS)/floorplan.log 2>&1 \
 	  && grep -q 'no placement blockage covers the keep-out' $(BAD_LOGS)/floorplan.log
-	! env MODES=func CORNERS=slow EXTRA_SDC=$(abspath tests/cases/clock_slew_tight.sdc) RESULTS_DIR=$(abspath $(RESULTS)) \
+	env ODB=$(abspath $(FINAL_DB)) OUT=$(abspath $(BAD_LOGS))/clock_slew_weak_driver.odb \
+	  $(OPENROAD) tests/cases/clock_slew_weak_driver.tcl > $(BAD_LOGS)/clock_slew_weak_driver.log 2>&1
+	! env MODES=func CORNERS=slow EXTRA_SDC=$(abspath constraints/smw_clock_limit.sdc) RESULTS_DIR=$(abspath $(RESULTS)) \
+	  ODB=$(abspath $(BAD_LOGS))/clock_slew_weak_driver.odb SPEF=$(abspath $(FINAL_SPEF)) \
 	  OUT_DIR=$(abspath $(BAD_LOGS))/clock_slew $(OPENROAD) scripts/check_clock_slew.tcl > $(BAD_LOGS)/clock_slew.log 2>&1 \
 	  && grep -q 'clock tree pins over the limit' $(BAD_LOGS)/clock_slew.log
 	! env BUMP_SOURCES=tests/cases/ir_single_bump.toml RESULTS_DIR=$(abspath $(RESULTS)) \
