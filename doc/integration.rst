@@ -8,7 +8,7 @@ Release 1.1 (commit 8346384) is signed off: a release run of the sign-off on a b
 Release 1.2 changes function only. A functional ECO on release 1.1's routed database (``make eco_final``) gives the hazard unit an order matrix and a new ``lhz_ready`` rule, so that releases that wait together are sent in consecutive cycles (SMW interface, "Load-hazard port"). The outline, pins, pin order and supply are release 1.1's, and the view check holds the abstract to release 1.1's pin table. For the chip this changes two things at the ports:
 
 * ``lhz_ready`` can be low for k cycles in a row while k releases wait (release 1.1: one cycle at a time). An announcement can so wait up to 16 cycles behind releases; every decision still comes 3 cycles after its transfer.
-* The interface now states that a core reset can still start the write of a line closed before it, up to the fourth fabric edge after ``core_rst_n`` falls, and that the write completes before the core side leaves reset. Release 1.1 behaves the same.
+* The interface now states that a core reset can still raise ``m_axi_awvalid`` and ``m_axi_wvalid`` for a line closed before it, up to the fourth fabric edge after ``core_rst_n`` falls, and that the write completes before the core side leaves reset. Release 1.1 behaves the same.
 
 With release 1.2, ``make signoff`` takes every view from the ECO's final database (``build/flow/results/asap7/smw/eco1/6_final.*``) and from the sign-off run of ``signoff/smw_eco1.toml`` that judged it. Release 1.2 is not yet signed off: see the README for its state.
 
@@ -101,6 +101,8 @@ func           ``fabric_clk``  1.25         38 ps setup  ``fabric_clk``
 shift          ``scan_clk``    2.5          75 ps setup  ``core_clk`` and ``fabric_clk``
 ============== =============== ============ ============ ========================================
 
+The ``core_clk`` period must be less than twice the ``fabric_clk`` period, at any phase, because the drain reads a closed line from the line macros a fixed number of fabric edges after the close queue shows it (SMW specification, "Drain read after a line closes"). At the rated clocks 3.11 ns are left, which cover the difference in insertion delay of the two clock trees at the macros.
+
 Hold uncertainty is 8 ps in both modes. Port budgets are the time that the chip may take outside the block, counted from the mean arrival of the clock at the block's registers, which sign-off finds at each corner and names as the reference pin of every port delay. Every input and output has a minimum delay of 0.
 
 ================================================= ============== ============ ==========
@@ -132,7 +134,7 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, and either one alone resets the whole engine. Both are asserted without a clock. ``core_rst_n`` gates ``res_ready``, ``lhz_ready``, ``evt_valid`` and ``lhz_rsp_valid`` low at once, and ``fabric_rst_n`` gates ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``. The release of each is synchronized by two stages on its own clock. ``fabric_rst_n`` also reaches the core side through a two-stage synchronizer, so a core-side handshake can still complete at the first two core edges after it falls.
 
-The chip must hold each reset low for at least 16 cycles of both clocks, with both clocks running. A core reset alone does not reset the AXI slave, so the drain completes every write that has started and takes its B response before the core side leaves reset. ``res_ready`` and ``lhz_ready`` rise at most 16 core cycles plus 2 fabric cycles after the later of the last reset release and the last AXI handshake of those writes.
+The chip must hold each reset low for at least 16 cycles of both clocks, with both clocks running. A core reset alone does not reset the AXI slave, so the drain completes every write that has started and takes its B response before the core side leaves reset. ``res_ready`` and ``lhz_ready`` rise at most 8 core cycles plus 6 fabric cycles after the later of the last reset release and the last AXI handshake of those writes.
 
 Scan
 ----

@@ -67,6 +67,8 @@ port                dir   width   clock        use
 ``scan_out``        out   16      scan_clk     chain outputs, not functional
 =================== ===== ======= ============ ===================================================
 
+The ``core_clk`` period must be less than twice the ``fabric_clk`` period (2.5 ns at the rated 800 MHz), and their phase is free.
+
 Every valid/ready port follows the AXI rule: a transfer happens at a rising edge where both are high, and a valid, once high, stays high with its data stable until the transfer. The engine never waits for a ready before raising its own valid.
 
 Result port
@@ -100,7 +102,7 @@ A packet with ``res_sid`` at or above ``NUM_STREAMS`` is discarded with a ``BAD_
 Flow control
 ~~~~~~~~~~~~
 
-``res_ready`` is registered. It is high only when every stream's FIFO and the event queue have room for every packet that the engine may already hold ahead of its FIFO write, so an accepted vector reaches its stream's FIFO and pending range a fixed number of cycles after its transfer. Each stream has ``FIFO_DEPTH / NUM_STREAMS`` entries (16 with four streams). A full FIFO of one stream therefore stops the port for all streams.
+``res_ready`` is registered. It is high only when every stream's FIFO and the event queue have room for every packet that the engine may already hold ahead of its FIFO write, so an accepted vector reaches its stream's FIFO and pending range a fixed number of cycles after its transfer. Each stream has ``FIFO_DEPTH / NUM_STREAMS`` entries (16 with four streams). A full FIFO of one stream therefore stops the port for all streams. While merging waits, up to two packets more wait in the scheduler stages.
 
 Merging
 -------
@@ -123,7 +125,7 @@ AXI write master
 
 Every line is one write of one 64-byte beat: ``awlen`` 0, ``awsize`` 6, ``awburst`` INCR, ``wlast`` 1, ``awid`` the stream ID and ``awaddr`` the line address times 64. Bytes of ``m_axi_wdata`` whose strobe is low carry no defined value. A line whose strobes are all low (the empty half of a straddle) is still written.
 
-The address and data of a line are offered together: while a line's AW is shown its W is shown too, unless already taken, and the other way round. Either channel may be taken first and each is held until taken. W beats follow the order of the addresses. Any number of writes can be outstanding. ``m_axi_bready`` is high except in fabric reset and while the retire queue into the core domain is full.
+The address and data of a line are offered together: while a line's AW is shown its W is shown too, unless already taken, and the other way round. Either channel may be taken first and each is held until taken. W beats follow the order of the addresses. Any number of writes can be outstanding. ``m_axi_bready`` is low while the drain is in reset, which can end up to 4 fabric cycles after ``res_ready`` rises, and while the retire queue into the core domain is full.
 
 A B response with SLVERR or DECERR retires its line as OKAY does and raises a ``WRITE_ERROR`` event. ``m_axi_bid`` selects the stream, and within each ID responses are matched to lines in AW order. A B whose ID has no write outstanding is taken and ignored.
 
@@ -134,7 +136,7 @@ An announcement names load ID ``lhz_id`` and the window of lines ``lhz_base`` to
 
 Each store stream keeps a pending range, the lowest and highest line that its accepted vectors touch (both lines of a straddle). The range clears only when the stream has no vector waiting to be merged, no open line and no line waiting for its B response.
 
-Every announcement gets exactly one decision on the response port, at most 4 core cycles after its transfer (a transfer at edge 0 gives ``lhz_rsp_valid`` high at one of the edges 1 to 4), whatever the traffic. When the window overlaps no pending range the decision is a release (``lhz_rsp_held`` low) and the load is free. Otherwise the decision is held (``lhz_rsp_held`` high). For each overlapping stream the hold waits until that stream has merged every vector accepted before the announcement, then closes the stream's open lines as a flush does, and then waits for the B responses of every line of the stream closed up to that point. When all overlapping streams are done, a release for the ID is sent (``lhz_rsp_held`` low). Lines opened after the hold has closed a stream's lines never extend it. A line opened in the one or two cycles between the stream reaching its count and the close is closed with the others and waited for.
+Every announcement gets exactly one decision on the response port, at most 4 core cycles after its transfer (a transfer at edge 0 gives ``lhz_rsp_valid`` high at one of the edges 1 to 4), whatever the traffic. When the window overlaps no pending range the decision is a release (``lhz_rsp_held`` low) and the load is free. Otherwise the decision is held (``lhz_rsp_held`` high). For each overlapping stream the hold waits until that stream has merged every vector accepted before the announcement, then closes the stream's open lines as a flush does, and then waits for the B responses of every line of the stream closed up to that point. When all overlapping streams are done, a release for the ID is sent (``lhz_rsp_held`` low). Lines opened after the hold has closed a stream's lines never extend it. A line opened in the one or two cycles between the stream reaching its count and the close is closed with the others and waited for. The close can fall between the two halves of a straddle, and the high half then opens a new line. A stream is done, and its pending range can clear, at most 8 core cycles plus 1 fabric cycle after the B response of its last line, while the event queue has room.
 
 Decisions take the response port ahead of releases. Edges below are core edges as the port samples them. A release falls due at the edge after its last stream is done, and on a port with no decision and no other release it is sent at the next edge. Waiting releases are sent oldest first: in the order in which they fell due, and by ascending ID among those that fell due at one edge. Every decision comes three edges after its transfer. At edge e the hazard unit counts the free response edges:
 
@@ -172,7 +174,7 @@ code name              detail and tag
 5    ``BAD_STREAM``    stream: the ``res_sid`` of the discarded packet
 ==== ================= =========================================================
 
-The stream field is filled for every code. Other fields not named are zero. Events wait in a queue of 16. When sources raise events in one cycle they are queued in the order of the table's codes, except that a write error is always queued ahead of the completion of a flush that waits for its line. While ``evt_ready`` is low the queue fills, and then the result port, flush completion and the retire queue wait. No event is dropped.
+The stream field is filled for every code. Other fields not named are zero. Events wait in a queue of 16. With ``evt_ready`` low, 16 events wait in the queue and one on the port. When sources raise events in one cycle they are queued in the order of the table's codes, except that a write error is always queued ahead of the completion of a flush that waits for its line. While ``evt_ready`` is low the queue fills, and then the result port, flush completion and the retire queue wait. No event is dropped.
 
 Where requests meet
 -------------------
@@ -198,13 +200,13 @@ Resets
 
 Each reset alone resets the whole engine. No line, descriptor, hold or event survives a reset, and no port accepts a transfer while the logic behind it is in reset.
 
-A core reset reaches the drain through a synchronizer, so the drain can still start the write of a line closed before the reset up to the fourth fabric edge after ``core_rst_n`` falls (counting the first edge after the fall as 1, and one edge later if the synchronizer's first stage resolves late). Every write that it has started is completed on both channels and its B is taken before the engine leaves reset. No other line is written, and none is written after the reset. A raised ``m_axi_awvalid`` must stay high until it is taken, so the drain cannot withdraw such a write.
+A core reset reaches the drain through a synchronizer, so the drain can still raise ``m_axi_awvalid`` and ``m_axi_wvalid`` for a line closed before the reset up to the fourth fabric edge after ``core_rst_n`` falls (counting the first edge after the fall as 1, and one edge later if the synchronizer's first stage resolves late). Every write that it has started is completed on both channels and its B is taken before the engine leaves reset. No other line is written, and none is written after the reset. A raised ``m_axi_awvalid`` must stay high until it is taken, so the drain cannot withdraw such a write.
 
 ``core_rst_n`` gates ``res_ready``, ``lhz_ready``, ``evt_valid`` and ``lhz_rsp_valid`` low from the moment it falls, without waiting for a clock. ``fabric_rst_n`` gates ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` the same way. ``fabric_rst_n`` reaches the core domain through a two-stage synchronizer on both edges, and the core side is in reset, with the same four outputs low, from that synchronized edge. A handshake on a core-side port can therefore still complete at the first two core edges after ``fabric_rst_n`` falls, and none completes from the third. Such a transfer is lost with the rest of the engine's state.
 
 A core reset alone does not reset the AXI slave. The drain therefore keeps both AXI channels of every write that has started on either channel until each is taken, takes all their B responses, and only then resets itself. The core side stays in reset until that idle state has come back through a synchronizer. ``res_ready`` can therefore rise later than the release of ``core_rst_n`` by the time that the slave takes to answer the writes that were outstanding.
 
-Each reset must be held low for at least 16 cycles of both clocks, with both clocks running. The engine counts as in reset, with ``res_ready`` and ``lhz_ready`` low, until both resets are released and the drain is idle. ``res_ready`` and ``lhz_ready`` rise at most 16 core cycles plus 2 fabric cycles after the later of the last reset release and the last AXI handshake of the writes that were outstanding.
+Each reset must be held low for at least 16 cycles of both clocks, with both clocks running. The engine counts as in reset, with ``res_ready`` and ``lhz_ready`` low, until both resets are released and the drain is idle. ``res_ready`` and ``lhz_ready`` rise at most 8 core cycles plus 6 fabric cycles after the later of the last reset release and the last AXI handshake of the writes that were outstanding.
 
 Test ports
 ----------

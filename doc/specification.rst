@@ -148,7 +148,7 @@ range low, high  C1          lowest and highest line of the accepted vectors, bo
 range valid      C1          set by an accepted vector, cleared whenever the stream is quiet
 ================ =========== ===================================================================
 
-A stream is quiet when its merged count equals its accepted count, its window is empty and its retired count equals its closed count. The iterator keeps the first and last line of the next vector in flops, so C1 needs only the two comparisons that widen the range.
+A stream is quiet when its merged count equals its accepted count, its window is empty and its retired count equals its closed count. After the B response of a stream's last line, the drain's response register pushes it into the retire queue one fabric cycle later. In core cycles, the pointer then takes 3 through its synchronizer at worst, and the empty flag, the queue's output register, the merge stage's retire register, the retired count and the range or hold entry one each, so the stream is quiet, and done for a hold, 8 core cycles plus 1 fabric cycle after the B. A retire waits longer only while a write error ahead of it waits for room in the event queue. The iterator keeps the first and last line of the next vector in flops, so C1 needs only the two comparisons that widen the range.
 
 Hazard decision
 ~~~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ The bench reports two figures that the sign-off goals judge.
 ================================== ===================================================================
 Figure                             Definition
 ================================== ===================================================================
-``throughput_pct``                 100 times the ideal cycles (one for each contained vector and two for each straddling vector) over the core cycles of the window. The window opens at the first cycle in which the result port stalls, once the FIFOs have filled, and closes at the last acceptance. The result port stays valid to the last acceptance and the slave is always ready.
+``throughput_pct``                 100 times the ideal cycles (one for each contained vector and two for each straddling vector) over the core cycles of the window. The window opens at the first cycle in which the result port stalls, once the FIFOs have filled, and closes at the last acceptance. The result port stays valid to the last acceptance and the slave is always ready. A workload that never stalls the port has no window and runs at one vector a cycle.
 ``hazard_decision_cycles``         the largest number of core cycles from an announcement to its decision, over every run that announces loads
 ================================== ===================================================================
 
@@ -222,7 +222,7 @@ Clock          Pin          Functional                 Shift
 ``fabric_clk`` east edge    1.25 ns (800 MHz)          ``scan_clk``, 2.5 ns
 ============== ============ ========================== =======================
 
-The two functional clocks are asynchronous. Data cross only through ``smw_async_fifo`` (close queue, retire queue) and single-bit ``smw_sync`` and ``smw_reset_sync`` stages.
+The two functional clocks are asynchronous. Data cross only through ``smw_async_fifo`` (close queue, retire queue), single-bit ``smw_sync`` and ``smw_reset_sync`` stages, and the ten line macros. The line macros are written on ``core_clk`` and read on ``fabric_clk`` after the close queue's pointer shows the line, which orders the read after the last write only while the ``core_clk`` period is less than twice the ``fabric_clk`` period ("Drain read after a line closes").
 
 Modes and group gates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +244,7 @@ The trees are built by the flow's tree step with two hooks of our own. Before th
 
 The tree builder would put the 28 SRAM clock pins on a macro tree of their own, clocked well before the registers that talk to the macros. We take them off the tree before it is built and join each to the nearest leaf of its own group tree, or of the functional gate that clocks it, once the tree exists. A leaf that feeds a clock gate is not used, because the long wire to a macro would delay every register behind that gate. A line macro's read clock can land 100 um from the nearest leaf of the drain's gated clock, so clock wires over 50 um are buffered again.
 
-Register clock pins must see at most 60 ps of transition at TT. A clock net with a register pin over 55 ps at SS is split: its slow loads, and those nearer to them than to the driver, move to a copy of the driver placed at their centre and fed from the driver's input, so their arrival stays about the same. Three rounds are made. SRAM clock pins (25 fF) do not start a split, since a split does not sharpen their edge.
+The constraints limit the transition at every pin of both clock trees to 55 ps (``set_max_transition -clock_path``, stated once in ``constraints/smw_clock_limit.sdc``), at every corner and in both modes, and the trees are built to meet it at SS. The repair works to a tighter 50 ps on placement estimates. A clock net with any pin over that, its driver's included, is split: its slow loads, and those nearer to them than to the driver, move to a copy of the driver placed at their centre and fed from the driver's input, so their arrival stays about the same. Up to ten rounds are made after the tree is built and again after the balance below.
 
 The tree builder balances each group tree on its own, so nothing holds the four group means of a pin together. Where they spread by more than 10 ps, each group gate of the pin gets a root buffer, and an early group then gets further buffers until the means lie within 10 ps. The first buffer behind the weak ICGx1 speeds its tree up, so every gate of the pin gets one before any group is delayed.
 
@@ -290,8 +290,9 @@ Each reset must be held low for at least 16 cycles of both clocks, with both clo
 A core reset lasts until the drain is idle, which takes as long as the slave needs to accept the started writes and answer every outstanding write (up to 128 lines). After that the core leaves reset through the handshake below.
 
 =========================================================== =========== ===========
-Step after the drain reports idle                           Core cycles Fabric cycles
+Step after the last AXI handshake                           Core cycles Fabric cycles
 =========================================================== =========== ===========
+last B retired in the drain, which then reports idle                    1
 idle acknowledgement registered                                         1
 acknowledgement through the core synchronizer (worst case)  3
 request withdrawn                                           1
@@ -299,10 +300,10 @@ withdrawal through the fabric synchronizer (worst case)                 3
 acknowledgement cleared                                                 1
 cleared acknowledgement through the core synchronizer       3
 ``res_ready`` and ``lhz_ready`` registered high             1
-total                                                       8           5
+total                                                       8           6
 =========================================================== =========== ===========
 
-The total is 8 x 0.943 + 5 x 1.25 = 13.8 ns, or 14.6 core cycles (est.), within the 16 core cycles that the SMW interface allows after the later release. The fabric side stays in reset for four more fabric cycles after the acknowledgement clears, so that the close-queue pointer cleared in the core has reached it before any read.
+At the rated clocks that is 8 x 0.943 + 6 x 1.25 = 15.0 ns. A core reset released after the drain is idle passes its own synchronizer (3 core cycles) in place of the first three steps, which gives 8 core and 4 fabric cycles, and after a fabric reset alone they rise within 4 core cycles of its release. The SMW interface therefore bounds the rise of ``res_ready`` and ``lhz_ready`` by 8 core plus 6 fabric cycles, which holds for any pair of clocks. The fabric side stays in reset for four more fabric cycles after the acknowledgement clears, so that the close-queue pointer cleared in the core has reached it before any read.
 
 The close queue and retire queue are reset on the core side only while the fabric side is also in reset. Clearing one side alone would move a Gray pointer by more than one step while the other side still reads it.
 
@@ -468,7 +469,7 @@ The rotator is three stages of 4-to-1 byte multiplexers (about six levels) and t
 Drain read after a line closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain must not read a line before its last write. A line closes at the edge that ends its C4 (time 0), and the last vector merged into it is written at most two core edges later, at 1.886 ns. The close enters the queue no earlier than time 0. Its Gray pointer then passes two synchronizer flops on ``fabric_clk`` before F0 can pop it, and the read happens at the next fabric edge, so the read edge is at least two fabric periods after the close, at 2.5 ns. That leaves 0.61 ns, which must cover the difference in insertion delay between the two clock trees at the macro.
+The drain must not read a line before its last write. Below, Tc is the core period and Tf the fabric period. A line closes at the edge that ends its C4 (time 0). The last vector merged into it is written at most two core edges later, and the macro model returns a written word only one write-clock period after the write, so the line can be read from 3 Tc. The close is pushed into the close queue at the next core edge, Tc. Its Gray pointer is sampled at the first fabric edge after that, whatever the phase, and passes the second synchronizer flop, the empty flag and the pop register before the macros read at the next fabric edge. The read edge therefore comes more than Tc + 4 Tf after the close, and it is late enough while Tc + 4 Tf > 3 Tc, that is while the core period is less than twice the fabric period. At the rated clocks 4 x 1.25 - 2 x 0.943 = 3.11 ns are left, which must cover the difference in insertion delay between the two clock trees at the macros.
 
 Ports
 ~~~~~
