@@ -136,7 +136,7 @@ An announcement names load ID ``lhz_id`` and the window of lines ``lhz_base`` to
 
 Each store stream keeps a pending range, the lowest and highest line that its accepted vectors touch (both lines of a straddle). The range clears only when the stream has no vector waiting to be merged, no open line and no line waiting for its B response.
 
-Every announcement gets exactly one decision on the response port, at most 4 core cycles after its transfer (a transfer at edge 0 gives ``lhz_rsp_valid`` high at one of the edges 1 to 4), whatever the traffic. When the window overlaps no pending range the decision is a release (``lhz_rsp_held`` low) and the load is free. Otherwise the decision is held (``lhz_rsp_held`` high). For each overlapping stream the hold waits until that stream has merged every vector accepted before the announcement, then closes the stream's open lines as a flush does, and then waits for the B responses of every line of the stream closed up to that point. When all overlapping streams are done, a release for the ID is sent (``lhz_rsp_held`` low). Lines opened after the hold has closed a stream's lines never extend it. A line opened in the one or two cycles between the stream reaching its count and the close is closed with the others and waited for. The close can fall between the two halves of a straddle, and the high half then opens a new line. A stream is done, and its pending range can clear, at most 8 core cycles plus 1 fabric cycle after the B response of its last line, while the event queue has room.
+Every announcement gets exactly one decision on the response port, at most 4 core cycles after its transfer (a transfer at edge 0 gives ``lhz_rsp_valid`` high at one of the edges 1 to 4), whatever the traffic. When the window overlaps no pending range the decision is a release (``lhz_rsp_held`` low) and the load is free. Otherwise the decision is held (``lhz_rsp_held`` high). For each overlapping stream the hold waits until that stream has merged every vector accepted before the announcement, then closes the stream's open lines as a flush does, and then waits for the B responses of every line of the stream closed up to that point. When all overlapping streams are done, a release for the ID is sent (``lhz_rsp_held`` low). Lines opened after the hold has closed a stream's lines never extend it. A line opened in the one or two cycles between the stream reaching its count and the close is closed with the others and waited for. The close can fall between the two halves of a straddle, and the high half then opens a new line. B responses retire in the order in which they are taken, at most one a core cycle. Each retires at most 8 core cycles plus 1 fabric cycle after its B response, or one core cycle after the response taken before it, whichever is later, while the event queue has room. A stream is done, and its pending range can clear, when the response of its last line has retired.
 
 Decisions take the response port ahead of releases. Edges below are core edges as the port samples them. A release falls due at the edge after its last stream is done, and on a port with no decision and no other release it is sent at the next edge. Waiting releases are sent oldest first: in the order in which they fell due, and by ascending ID among those that fell due at one edge. Every decision comes three edges after its transfer. At edge e the hazard unit counts the free response edges:
 

@@ -148,7 +148,7 @@ range low, high  C1          lowest and highest line of the accepted vectors, bo
 range valid      C1          set by an accepted vector, cleared whenever the stream is quiet
 ================ =========== ===================================================================
 
-A stream is quiet when its merged count equals its accepted count, its window is empty and its retired count equals its closed count. After the B response of a stream's last line, the drain's response register pushes it into the retire queue one fabric cycle later. In core cycles, the pointer then takes 3 through its synchronizer at worst, and the empty flag, the queue's output register, the merge stage's retire register, the retired count and the range or hold entry one each, so the stream is quiet, and done for a hold, 8 core cycles plus 1 fabric cycle after the B. A retire waits longer only while a write error ahead of it waits for room in the event queue. The iterator keeps the first and last line of the next vector in flops, so C1 needs only the two comparisons that widen the range.
+A stream is quiet when its merged count equals its accepted count, its window is empty and its retired count equals its closed count. After the B response of a stream's last line, the drain's response register pushes it into the retire queue one fabric cycle later. In core cycles, the pointer then takes 3 through its synchronizer at worst, and the empty flag, the queue's output register, the merge stage's retire register, the retired count and the range or hold entry one each, so the stream is quiet, and done for a hold, 8 core cycles plus 1 fabric cycle after the B. A retire waits longer only behind the responses ahead of it in the retire queue, which the merge stage takes one a core cycle, or while a write error ahead of it waits for room in the event queue. Responses queue only while they arrive faster than one a core cycle, which needs the core clock to be the slower one. The iterator keeps the first and last line of the next vector in flops, so C1 needs only the two comparisons that widen the range.
 
 Hazard decision
 ~~~~~~~~~~~~~~~
