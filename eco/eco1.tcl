@@ -372,10 +372,190 @@ foreach inst $new_insts {
   if { ![dict exists $placed [$inst getName]] } {
     error "ECO1: no placed neighbour for [$inst getName]"
   }
+}
+
+# SPREAD
+# The mean places draw the patch together: placed there and legalized, the
+# cone filled the free sites around the hazard unit to 89% of a 15 x 15 um
+# box, and the whole-design route left 127 violations in that box after ten
+# passes. Each new cell therefore goes to the 5 um bin nearest its mean
+# place whose row area, once the cell is added, is at most 70% filled (a
+# dense region of release 1.1 routes clean at 67%). Bins count the row area
+# that macros and hard blockages leave free, and the start cells by their
+# centres.
+set eco_bin_util 0.70
+set dbu [$block getDefUnits]
+set bin [expr { 5 * $dbu }]
+set core [$block getCoreArea]
+set bx0 [$core xMin]
+set by0 [$core yMin]
+set nbx [expr { ([$core xMax] - $bx0 + $bin - 1) / $bin }]
+set nby [expr { ([$core yMax] - $by0 + $bin - 1) / $bin }]
+
+proc eco_bin_add { name x0 y0 x1 y1 sign } {
+  upvar #0 $name table
+  set ix0 [expr { max(0, ($x0 - $::bx0) / $::bin) }]
+  set ix1 [expr { min($::nbx - 1, ($x1 - 1 - $::bx0) / $::bin) }]
+  set iy0 [expr { max(0, ($y0 - $::by0) / $::bin) }]
+  set iy1 [expr { min($::nby - 1, ($y1 - 1 - $::by0) / $::bin) }]
+  for { set ix $ix0 } { $ix <= $ix1 } { incr ix } {
+    set cx0 [expr { max($x0, $::bx0 + $ix * $::bin) }]
+    set cx1 [expr { min($x1, $::bx0 + ($ix + 1) * $::bin) }]
+    for { set iy $iy0 } { $iy <= $iy1 } { incr iy } {
+      set cy0 [expr { max($y0, $::by0 + $iy * $::bin) }]
+      set cy1 [expr { min($y1, $::by0 + ($iy + 1) * $::bin) }]
+      if { $cx1 > $cx0 && $cy1 > $cy0 } {
+        set area [expr { $sign * double($cx1 - $cx0) * double($cy1 - $cy0) }]
+        if { [info exists table($ix,$iy)] } {
+          set table($ix,$iy) [expr { $table($ix,$iy) + $area }]
+        } else {
+          set table($ix,$iy) $area
+        }
+      }
+    }
+  }
+}
+
+array set bin_room {}
+array set bin_used {}
+array set bin_sent {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  eco_bin_add bin_room [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    eco_bin_add bin_room [$box xMin] [$box yMin] [$box xMax] [$box yMax] -1
+  }
+}
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if { [dict exists $new_names [$inst getName]] || ![$inst isPlaced] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [[$inst getMaster] isBlock] } {
+    eco_bin_add bin_room [$box xMin] [$box yMin] [$box xMax] [$box yMax] -1
+    continue
+  }
+  set ix [expr { min($nbx - 1, max(0, (([$box xMin] + [$box xMax]) / 2 - $bx0) / $bin)) }]
+  set iy [expr { min($nby - 1, max(0, (([$box yMin] + [$box yMax]) / 2 - $by0) / $bin)) }]
+  set area [expr { double([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) }]
+  if { [info exists bin_used($ix,$iy)] } {
+    set bin_used($ix,$iy) [expr { $bin_used($ix,$iy) + $area }]
+  } else {
+    set bin_used($ix,$iy) $area
+  }
+}
+
+proc eco_bin_fits { ix iy area } {
+  if { ![info exists ::bin_room($ix,$iy)] || $::bin_room($ix,$iy) <= 0 } {
+    return 0
+  }
+  set used [expr { [info exists ::bin_used($ix,$iy)] ? $::bin_used($ix,$iy) : 0.0 }]
+  return [expr { $used + $area <= $::eco_bin_util * $::bin_room($ix,$iy) }]
+}
+
+# The cells take their bins in order of slack, worst first, timed with each
+# at its mean place, so that the critical cones stay where the mean places
+# put them: taken in the edit list's order, the spread patch missed setup by
+# 13.9 ps after its repair on global routes, where it had +20.1 ps unspread.
+foreach inst $new_insts {
   lassign [dict get $placed [$inst getName]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+estimate_parasitics -placement
+set ranked {}
+set timed 0
+foreach inst $new_insts {
+  set worst {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { $pin eq "NULL" || $pin eq "" } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] && ($worst eq {} || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  if { $worst eq {} } {
+    set worst 1e30
+  } else {
+    incr timed
+  }
+  lappend ranked [list $worst $inst]
+}
+if { $timed == 0 } {
+  error "ECO1: no slack read on the new cells"
+}
+set spread_order {}
+foreach entry [lsort -real -index 0 $ranked] {
+  lappend spread_order [lindex $entry 1]
+}
+eco_note "place: [llength $ranked] new cells ranked by slack, $timed of them timed, worst [lindex [lsort -real -index 0 $ranked] 0 0]"
+
+set spread 0
+set worst_distance 0
+foreach inst $spread_order {
+  lassign [dict get $placed [$inst getName]] x y
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * double([$master getHeight]) }]
+  set tx [expr { min($nbx - 1, max(0, ($x - $bx0) / $bin)) }]
+  set ty [expr { min($nby - 1, max(0, ($y - $by0) / $bin)) }]
+  set chosen {}
+  for { set ring 0 } { $ring < max($nbx, $nby) && $chosen eq {} } { incr ring } {
+    set best_distance -1
+    for { set ix [expr { $tx - $ring }] } { $ix <= $tx + $ring } { incr ix } {
+      for { set iy [expr { $ty - $ring }] } { $iy <= $ty + $ring } { incr iy } {
+        if { max(abs($ix - $tx), abs($iy - $ty)) != $ring || $ix < 0 || $iy < 0 || $ix >= $nbx || $iy >= $nby } {
+          continue
+        }
+        if { ![eco_bin_fits $ix $iy $area] } {
+          continue
+        }
+        # the point of the bin nearest the mean place
+        set px [expr { min(max($x, $bx0 + $ix * $bin), $bx0 + ($ix + 1) * $bin - [$master getWidth]) }]
+        set py [expr { min(max($y, $by0 + $iy * $bin), $by0 + ($iy + 1) * $bin - [$master getHeight]) }]
+        set distance [expr { abs($px - $x) + abs($py - $y) }]
+        if { $ring > 0 } {
+          # A cell sent to another bin goes to the next of 16 points spread
+          # over it: at the edge nearest its mean place, half of such cells
+          # were legalized back into the full bin.
+          set slot [expr { [info exists bin_sent($ix,$iy)] ? $bin_sent($ix,$iy) % 16 : 0 }]
+          set px [expr { $bx0 + $ix * $bin + (2 * ($slot % 4) + 1) * $bin / 8 - [$master getWidth] / 2 }]
+          set py [expr { $by0 + $iy * $bin + (2 * ($slot / 4) + 1) * $bin / 8 - [$master getHeight] / 2 }]
+        }
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set best_distance $distance
+          set chosen [list $ix $iy $px $py]
+        }
+      }
+    }
+  }
+  if { $chosen eq {} } {
+    error "ECO1: no bin with room for [$inst getName]"
+  }
+  lassign $chosen ix iy px py
+  if { $ix != $tx || $iy != $ty } {
+    set bin_sent($ix,$iy) [expr { [info exists bin_sent($ix,$iy)] ? $bin_sent($ix,$iy) + 1 : 1 }]
+    incr spread
+    set worst_distance [expr { max($worst_distance, abs($px - $x) + abs($py - $y)) }]
+  }
+  set bin_used($ix,$iy) [expr { ([info exists bin_used($ix,$iy)] ? $bin_used($ix,$iy) : 0.0) + $area }]
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+}
+eco_note [format "place: %d of %d new cells placed outside the bin of their mean place, at most %.1f um from it" \
+  $spread [llength $new_insts] [expr { double($worst_distance) / $dbu }]]
 
 proc eco_lock_start { } {
   foreach inst [$::block getInsts] {

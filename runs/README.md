@@ -43,5 +43,8 @@ Every run below was made with the flow at 8 threads. From r08 on, the timing fig
 | r11 | same, final stage of 5e8260e | final with the ECO; whole sign-off run with --record (failed only on the stale pending row for electrical), then again with signoff/pending empty: SIGNOFF PASS, 28 checks; own checks pass | +1.6 (func SS; -8.4 before the ECO) | 0 | within the func figure | +5.0 (func and shift FF), shift removal +33.2 at SS; 6,414 hold buffers | 0 | 0 router violations; sign-off DRC, LVS and routing pass; slew 0.298 ns at SS, no pin over | 85,098 | 12,653 | r11_route_and_signoff.rst |
 | release 1.1 | 8346384 (3d7e0e2 RTL, flow of r11: 5e8260e), fresh clone, `make signoff` then `signoff run --release` | whole flow (5 h 3 min to the final database), sign-off, own checks and hand-off views | +1.6 (func SS; -8.4 before the ECO) | 0 | within the func figure | +5.0 (func and shift FF), shift removal +33.2 at SS; 6,414 hold buffers | 0 | 0 router violations (26,850, 2,647, 1,415, 21, 0); sign-off DRC, LVS and routing pass; SIGNOFF PASS in the release run (29 checks) | 85,098 | 12,653 | release_1.1.rst |
 | eco1 | release 1.1's build; eco/rtl.patch (order matrix, lhz_ready rule), eco/eco1.tcl of caa0d13 | functional ECO through placement, repair and global route of the patch (2,198 cells added, 153 removed, none moved); two incremental detailed routes stopped on DRT-1231 (after 16 min and after 2 h), a route of the whole design started | +20.1 (the patch's endpoints, global-route estimate) | | not read | -37.8 on register-file inputs outside the patch (estimate, both corners in one session) | | DRT-1231 (incremental routes) | 87,143 | | eco1_release_order.rst |
+| r12 | 6553265 (3d7e0e2 RTL, flow of release 1.1 with the one clock-path limit of 55 ps in constraints/smw_clock_limit.sdc), empty `build/` | whole flow to the final database, own checks; sign-off run stopped after 17 passing checks (memory, beside the ECO's route) | +1.6 (func SS; -8.4 before the ECO) | 0 | within the func figure | +5.0 (func and shift FF, mode sessions on the final SPEF) | 0 | 0 router violations (26,850, 2,647, 1,415, 21, 0); final picture equal to r11's | | | r12_clock_limit.rst |
+| eco1 | r12's database; eco/eco1.tcl and eco/eco1_route.tcl of 0805011 | route of the whole design at 14 threads, stopped after 3 h 35 min in its eleventh pass | | | | | | 30,099, 4,047, 2,927, 528, 291, 196, 159, 139, 137, 127 router violations, all in the patch's box (x 95 to 110, y 170 to 190 um, filled to 93.7%) | | | eco1_release_order.rst |
+| eco1 | r12's database; eco/eco1.tcl with the spread placement (slack order) | placement, repair and global route of the patch | +20.5 (the patch's endpoints, global-route estimate) | 0 | | | | patch box filled to 74.4%; not routed in detail | | | eco1_release_order.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
