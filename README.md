@@ -14,7 +14,7 @@ The picture is the routed design of release 1.1 (signal and clock wiring, supply
 
 Own checks on the release database (run by `make signoff`): the SLVT share (7.64%), hold-buffer area (3.70%), chain and group balance, floorplan (54.0% placed), the clock-slew check (every clock tree pin in both modes at SS, TT and FF against the one clock-path limit, 55 ps, that `constraints/smw_clock_limit.sdc` states and the flow's SDC sources: worst 53.3 ps at SS, 48.3 ps at TT and 46.2 ps at FF in both modes, on release 1.1's database rebuilt at commit 6553265 as run r12, whose layout picture equals release 1.1's byte for byte), shift IR (VDD 0.299%, VSS 0.254% against 0.478% at 10.8 mW), the scan shift simulation through all 16 chains and the clock-tree report pass, and each check fails on its bad input. `make handoff` built every view from the release database, and the view check passes and fails on its bad input; the per-mode IR maps are `runs/r11_ir_*.png`, which the release's maps equal byte for byte, and the bump map equals `runs/r08_bumps.png`.
 
-**Release 1.2 is in work and not signed off.** Release 1.1 breaks the release bound of the SMW interface ("Load-hazard port"): with four holds due behind one B and a decision in every cycle, the releases came 5 cycles apart and the last waited 19 cycles against 4 + 3 (finding P1 in `doc/design_review.rst`). Release 1.2 fixes it as a functional ECO on release 1.1's routed database (`runs/eco1_release_order.rst`): the RTL and bench changes are patches in `eco/`, `make eco_final` makes the ECO's database, and `signoff/smw_eco1.toml` judges it with the same locked limits, a frozen table against release 1.1's final database and its own goals. What stands (figures from the ECO run of `runs/eco1_release_order.rst` on release 1.1's build):
+**Release 1.2 is in work and not signed off.** Release 1.1 breaks the release bound of the SMW interface ("Load-hazard port"): with four holds due behind one B and a decision in every cycle, the releases came 5 cycles apart and the last waited 19 cycles against 4 + 3 (finding P1 in `doc/design_review.rst`). Release 1.2 fixes it as a functional ECO on release 1.1's routed database (`runs/eco1_release_order.rst`): the RTL and bench changes are patches in `eco/`, `make eco_final` makes the ECO's database, and `signoff/smw_eco1.toml` judges it with the same locked limits, a frozen table against release 1.1's final database and its own goals. What stands (figures from the ECO runs of `runs/eco1_release_order.rst`, on release 1.1's build and on run r12's, which equals it):
 
 - RTL and bench (`signoff run signoff/smw_eco1.toml --only lock,design,bench,coverage,mutants,faults`): every run passes on the patched RTL, with every release of the new hazard_burst run at or within 4 + k (`bench_hazard_release_excess_cycles` 0), and the new runs fail on release 1.1's hazard unit; coverage and mutants pass (the one known survivor, as in release 1.1); the fault that withdraws the RTL patch fails the bench.
 - Layout through global route, first placement of the patch: 2,198 cells added (1,351 cone cells, 708 tap buffers, 120 order flops stitched into their groups' chains, 19 buffers), 153 removed, none moved or resized; the patch's worst setup slack +20.1 ps on global-route estimates. On that database sign-off's equiv (the final netlist against the resynthesized patched RTL), gatesim (every bench run on the ECO's netlist), frozen, structure and crossings checks pass, as do the chain check (chains 3.4% apart, groups 0.2%) and the scan shift simulation through all 16 chains.
