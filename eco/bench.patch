@@ -522,7 +522,27 @@
        if (outstanding_writes() != 0)
          fail($sformatf("res_ready or lhz_ready high after a reset while %0d earlier writes have no B",
                         outstanding_writes()));
-@@ -1165,22 +1520,49 @@
+@@ -1082,14 +1437,17 @@
+         core_release_time = -1.0;
+       end
+     end
++    // SMW interface, "Resets": both readies rise at most 8 core plus 6
++    // fabric cycles after the later of the last release and the last AXI
++    // handshake of the writes that were outstanding.
+     if (ready_check_pending) begin
+       real deadline;
+       deadline = ((axi_idle_since > ready_check_from) ? axi_idle_since : ready_check_from)
+-                 + 16.0 * core_period + 2.0 * fabric_period;
++                 + 8.0 * core_period + 6.0 * fabric_period;
+       if (res_ready && lhz_ready)
+         ready_check_pending = 1'b0;
+       else if (axi_idle && $realtime > deadline) begin
+-        fail("res_ready and lhz_ready not high 16 cycles after reset and an idle drain");
++        fail("res_ready and lhz_ready not high 8 core plus 6 fabric cycles after reset and an idle drain");
+         ready_check_pending = 1'b0;
+       end
+     end
+@@ -1165,22 +1523,49 @@
        fail($sformatf("record %0d taken with no cycle of res_ready low since record %0d", index, stall_mark_record));
    endtask
  
@@ -580,7 +600,7 @@
      id = 0;
      for (int announcement = 0; announcement < count; announcement++) begin
        int chosen;
-@@ -1190,7 +1572,7 @@
+@@ -1190,7 +1575,7 @@
            if (chosen < 0 && id_mask[(id + tried) % 16] && id_state[(id + tried) % 16] == ID_IDLE)
              chosen = (id + tried) % 16;
          if (chosen < 0)
@@ -589,7 +609,7 @@
        end
        id = chosen;
        offer_load(id, base + 34'(announcement) * step, lines);
-@@ -1199,7 +1581,7 @@
+@@ -1199,7 +1584,7 @@
  
    // Follow one held load to its release. It must not come before its stream
    // has the given number of B responses, and must come within the limit after
@@ -598,7 +618,7 @@
    int release_reference = -1;
  
    task automatic expect_release(logic [291:0] payload);
-@@ -1211,6 +1593,7 @@
+@@ -1211,6 +1596,7 @@
      int mode;
      int waited;
      int low_cycles;
@@ -606,7 +626,7 @@
      bit due;
      id = int'(payload[3:0]);
      stream = int'(payload[5:4]);
-@@ -1232,13 +1615,20 @@
+@@ -1232,13 +1618,20 @@
  
      waited = 0;
      low_cycles = 0;
@@ -627,7 +647,7 @@
        if (!lhz_ready && !core_in_reset)
          low_cycles++;
        if (due)
-@@ -1251,20 +1641,247 @@
+@@ -1251,20 +1644,247 @@
      if (!due)
        fail($sformatf("load %0d released after %0d of %0d B responses of stream %0d", id,
                       b_count[record_phase_index][stream], count, stream));
@@ -877,7 +897,7 @@
      kind = int'(payload[1:0]);
      align = int'(payload[15:8]);
      length = real'(payload[63:32]) / 1000.0;
-@@ -1296,6 +1913,23 @@
+@@ -1296,6 +1916,23 @@
        /* verilator lint_off ZERODLY */
        #(start - $realtime);
        /* verilator lint_on ZERODLY */
@@ -901,7 +921,7 @@
      end
  
      if (kind[0])
-@@ -1426,6 +2060,7 @@
+@@ -1426,6 +2063,7 @@
              core_step();
          end
          OP_EXPECT_RELEASE: expect_release(payload);
@@ -909,7 +929,7 @@
          OP_LINE_LIMIT: outstanding_limit = int'(payload[31:0]);
          default: fail($sformatf("unknown stimulus op %02h in record %0d", record[383:376], index));
        endcase
-@@ -1531,6 +2166,8 @@
+@@ -1531,6 +2169,8 @@
      $display("FIGURE cycles %0d", core_cycle);
      if (announcements > 0)
        $display("FIGURE hazard_decision_cycles %0d", decision_cycles_max);
@@ -918,7 +938,7 @@
      if (measure_used[1]) begin
        if (!measure_stopped[1]) begin
          fail("throughput window never opened: the result port did not stall");
-@@ -1591,6 +2228,15 @@
+@@ -1591,6 +2231,15 @@
      report_missing();
      check_memory();
      report_figures();
