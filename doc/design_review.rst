@@ -130,8 +130,8 @@ A functional probe of release 1.1 against the SMW interface, with a bench of its
    * - P2
      - open, now settled
      - After ``core_rst_n`` falls the drain keeps running until the request passes its synchronizer, so it may start the write of a line closed before the reset. The bench saw AW and W raised up to the fourth fabric edge after the fall in 33 of 88 placed resets, with every such write completed and its B taken before the engine left reset.
-     - Meant: a raised ``m_axi_awvalid`` must stay high until it is taken, so the drain cannot withdraw such a write. "Resets" of the SMW interface now states the window (up to the fourth fabric edge after the fall) and that every started write completes before the engine leaves reset.
-     - reset_drain bench run: 88 core resets 2 to 12 core edges after a flush at 8 points of the cycle. It fails on a write started after the fourth fabric edge or on a line written after the reset.
+     - Meant: a raised ``m_axi_awvalid`` must stay high until it is taken, so the drain cannot withdraw such a write. "Resets" of the SMW interface now states the window (counted as in C1) and that every started write completes before the engine leaves reset.
+     - reset_drain bench run: 88 core resets 2 to 12 core edges after a flush at 8 points of the cycle. It fails on a write started after the third fabric edge after the first core edge in reset (see C1) or on a line written after the reset.
    * - E1
      - high
      - Announcements every cycle but one gap at edge 37, and a release due at 40 with none ahead: it was sent at 45 against 44. The free-slot count took edge 40 as free, but a release that falls due at 40 is only loaded there and can be sent at 41 at the earliest. 7,322 of 2.68 million releases were one edge late.
@@ -159,6 +159,26 @@ A functional probe of release 1.1 against the SMW interface, with a bench of its
      - None needed (text).
 
 The review also found correct: decisions three edges after their transfer, the order after an entry is released and held again, a defined value in every order flop two edges into reset, a re-announced ID at every pipeline stage, no deadlock, and no starvation of announcements, which each need an earlier release. It did not check the unit inside the engine, the crossings, gate-level simulation or the scan shift of the new flops, and it gave no formal proof of the bound.
+
+Release 1.2: other clock pairs
+------------------------------
+
+Release 1.1's bench ran at the rated clocks only. Release 1.2's bench takes the fabric period as well as the core period, and its runs at other legal pairs found one false statement of the interface (C1). The other failures at those pairs were the bench's own assumptions about the rated clocks and are fixed in the bench (``runs/bench_clock_pairs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - C1
+     - low
+     - At 1.8 ns core against 1.25 ns fabric, a core reset let the drain raise AW at the fifth fabric edge after ``core_rst_n`` fell, against the interface's fourth. The drain request is set at the first core edge after the fall and then crosses a two-stage synchronizer on ``fabric_clk``, so the window counts from that core edge.
+     - Text. "Resets" of the SMW interface now counts the window from the first core edge in reset (up to its third fabric edge), which is the fourth after the fall only while ``core_clk`` is the faster clock. The RTL is unchanged and release 1.1 behaves the same.
+     - The check of every bench run, which counts from the first core edge in reset. The sign-off's bench also runs resets at 2.45/1.25 ns. With the bound one edge lower, reset_drain fails at the rated clocks and resets at 1.8/1.25.
 
 Checked and found sound
 -----------------------

@@ -8,7 +8,7 @@ Release 1.1 (commit 8346384) is signed off: a release run of the sign-off on a b
 Release 1.2 changes function only. A functional ECO on release 1.1's routed database (``make eco_final``) gives the hazard unit an order matrix and a new ``lhz_ready`` rule, so that releases that wait together are sent in consecutive cycles (SMW interface, "Load-hazard port"). The outline, pins, pin order and supply are release 1.1's, and the view check holds the abstract to release 1.1's pin table. For the chip this changes two things at the ports:
 
 * ``lhz_ready`` can be low for k cycles in a row while k releases wait (release 1.1: one cycle at a time). An announcement can so wait up to 16 cycles behind releases; every decision still comes 3 cycles after its transfer.
-* The interface now states that a core reset can still raise ``m_axi_awvalid`` and ``m_axi_wvalid`` for a line closed before it, up to the fourth fabric edge after ``core_rst_n`` falls, and that the write completes before the core side leaves reset. Release 1.1 behaves the same.
+* The interface now states that a core reset can still raise ``m_axi_awvalid`` and ``m_axi_wvalid`` for a line closed before it, up to the third fabric edge after the first ``core_clk`` edge in reset (the fourth after ``core_rst_n`` falls while ``core_clk`` is the faster clock), and that the write completes before the core side leaves reset. Release 1.1 behaves the same.
 
 With release 1.2, ``make signoff`` takes every view from the ECO's final database (``build/flow/results/asap7/smw/eco1/6_final.*``) and from the sign-off run of ``signoff/smw_eco1.toml`` that judged it. Release 1.2 is not yet signed off: see the README for its state.
 

@@ -200,7 +200,7 @@ Resets
 
 Each reset alone resets the whole engine. No line, descriptor, hold or event survives a reset, and no port accepts a transfer while the logic behind it is in reset.
 
-A core reset reaches the drain through a synchronizer, so the drain can still raise ``m_axi_awvalid`` and ``m_axi_wvalid`` for a line closed before the reset up to the fourth fabric edge after ``core_rst_n`` falls (counting the first edge after the fall as 1, and one edge later if the synchronizer's first stage resolves late). Every write that it has started is completed on both channels and its B is taken before the engine leaves reset. No other line is written, and none is written after the reset. A raised ``m_axi_awvalid`` must stay high until it is taken, so the drain cannot withdraw such a write.
+A core reset is taken at the first ``core_clk`` edge after ``core_rst_n`` falls and reaches the drain through a synchronizer on ``fabric_clk``, so the drain can still raise ``m_axi_awvalid`` and ``m_axi_wvalid`` for a line closed before the reset up to the third fabric edge after that core edge (counting the first fabric edge after it as 1, and one edge later if the synchronizer's first stage resolves late). While ``core_clk`` is the faster clock this is at most the fourth fabric edge after the fall. With a slower ``core_clk`` it can be later, for example the fifth at 1.8 ns against 1.25 ns. Every write that it has started is completed on both channels and its B is taken before the engine leaves reset. No other line is written, and none is written after the reset. A raised ``m_axi_awvalid`` must stay high until it is taken, so the drain cannot withdraw such a write.
 
 ``core_rst_n`` gates ``res_ready``, ``lhz_ready``, ``evt_valid`` and ``lhz_rsp_valid`` low from the moment it falls, without waiting for a clock. ``fabric_rst_n`` gates ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` the same way. ``fabric_rst_n`` reaches the core domain through a two-stage synchronizer on both edges, and the core side is in reset, with the same four outputs low, from that synchronized edge. A handshake on a core-side port can therefore still complete at the first two core edges after ``fabric_rst_n`` falls, and none completes from the third. Such a transfer is lost with the rest of the engine's state.
 

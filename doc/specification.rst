@@ -280,7 +280,7 @@ Resets
      - in reset from the next core edge, and held there until the drain reports idle
      - in reset, with the four core outputs low, from the edge at which its two-stage core synchronizer passes it
    * - fabric side
-     - the drain starts writes until the request has passed its synchronizer (at most the fourth fabric edge after the fall), finishes both channels of every write started on either, takes every B without a retire, then resets
+     - the drain starts writes until the request has passed its synchronizer (at most the third fabric edge after the first core edge in reset), finishes both channels of every write started on either, takes every B without a retire, then resets
      - in reset from the next fabric edge
 
 The fabric reset reaches the core through a plain two-stage synchronizer on both edges, so the core handshake outputs change only at core edges. A fabric reset withdraws a pending core-reset request, since the drain is reset anyway.

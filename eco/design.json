@@ -66,7 +66,9 @@
       "+test=backpressure",
       "+test=mixed",
       "+test=hazard_burst",
-      "+test=reset_drain"
+      "+test=reset_drain",
+      "+test=resets +period_ns=2.45 +fabric_period_ns=1.25",
+      "+test=mixed +period_ns=0.943 +fabric_period_ns=2.0"
     ]
   },
   "spec": "doc/specification.rst",

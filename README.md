@@ -90,7 +90,7 @@ The own checks that `make signoff` runs through `scripts/open_item.sh` are the S
 - Release 1.1 has a functional miss: the release bound of "Load-hazard port" fails when several holds fall due together while decisions take the response port (four IDs held on line 0x40 behind one B, IDs 4 to 15 announced one a cycle on other lines: releases at 13, 18, 23 and 28 cycles after the B against 9 to 12 with the port idle). Release 1.2 fixes it and is not signed off yet (see the status above).
 - A release run of 1.2 from an empty `build/` needs the flow (5 h 3 min for release 1.1, 5 h 50 min in run r12 on a shared machine), the ECO with a route of the whole design (over 2.5 h), and both sign-off runs: more than one session of this machine. It can only be made by a `make signoff` that is resumed in the same checkout and build after the session stops, which its content stamps allow.
 - The review of the ECO's change left a bench weakness: the runs that announce a waiting ID again (E3) pass on the unit before that fix as well, since the response cycle that it lost is not seen at the ports in the cases built.
-- Release 1.1's frozen bench checks the rise of `res_ready` and `lhz_ready` after a reset against 16 core plus 2 fabric cycles (17.6 ns at the rated clocks), looser than the SMW interface's 8 core plus 6 fabric cycles ("Resets", 15.0 ns); release 1.2's bench checks the interface's bound (worst rise 11.92 ns in its runs, `runs/eco1_release_order.rst`). The bench runs only at the rated clocks, so neither that bound nor the clock-ratio limit of the line hand-off (SMW interface, "Ports") is exercised at other clock pairs.
+- Release 1.1's frozen bench checks the rise of `res_ready` and `lhz_ready` after a reset against 16 core plus 2 fabric cycles (17.6 ns at the rated clocks), looser than the SMW interface's 8 core plus 6 fabric cycles ("Resets", 15.0 ns); release 1.2's bench checks the interface's bound (worst rise 11.92 ns in its runs, `runs/eco1_release_order.rst`). Release 1.1's bench runs only at the rated clocks. Release 1.2's bench was run by hand at nine legal clock pairs (`runs/bench_clock_pairs.rst`), which found the interface's reset window of the drain false at a slower core clock (finding C1, text corrected) and bench assumptions about the rated clocks (fixed in the bench); the sign-off's limit of 12 bench runs lets only two of those pairs into `signoff/smw_eco1.toml` (resets at 2.45/1.25 ns, mixed at 0.943/2.0 ns), so the rest of that matrix is not repeated by `make signoff`.
 - The flow's `write_sdc` orders the macro derates differently from run to run (`3_place.sdc` of two identical placements), so a stage that is made again changes the next stage's content stamp and sends make on through the flow, although the databases are equal to the byte.
 
 - The func setup margin at SS is +1.6 ps, reached only by the final ECO's threshold swaps (-8.4 ps before it). Any change to the RTL, the constraints or the flow must be taken through a whole run and its ECO again, and may land on either side of zero.

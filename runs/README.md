@@ -48,3 +48,4 @@ Every run below was made with the flow at 8 threads. From r08 on, the timing fig
 | eco1 | r12's database; eco/eco1.tcl with the spread placement (slack order) | placement, repair and global route of the patch | +20.5 (the patch's endpoints, global-route estimate) | 0 | | | | patch box filled to 74.4%; not routed in detail | | | eco1_release_order.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
+The release 1.2 bench at nine legal clock pairs, run by hand, is in bench_clock_pairs.rst.
