@@ -95,7 +95,7 @@ The own checks that `make signoff` runs through `scripts/open_item.sh` are the S
 
 - The func setup margin at SS is +1.6 ps, reached only by the final ECO's threshold swaps (-8.4 ps before it). Any change to the RTL, the constraints or the flow must be taken through a whole run and its ECO again, and may land on either side of zero.
 - A whole run takes about six hours on this machine (release 1.1: 5 h 3 min from an empty `build/` to the final database, with the detailed route at 2 h 29 min at 12 threads, then 45 min of sign-off), so a release needs a session of its own, started at its beginning.
-- CI passed in 1,722 s (29 min) on commit 6920f25 (1,286 s on 0805011, which added the ECO's lock, design and bench), against the aim of 20 minutes; most of it is the flow to the placed database.
+- CI passed in 1,257 s (21 min) on commit c20bdde (1,722 s on 6920f25), against the aim of 20 minutes; most of it is the flow to the placed database.
 - The fakeregfile macros have typical-only timing views and enable-conditioned power written by a project script, so every figure that passes through them is an estimate, and they are black boxes in the GDS, DRC and LVS.
 
 ## Documents
