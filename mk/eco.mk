@@ -92,11 +92,13 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route
 
 # FINAL DATABASE OF THE ECO
 # The flow's final report extracts and writes 6_final.*, and the four mode
-# reports follow, as for release 1.1.
+# reports follow, as for release 1.1. Ahead of the report, eco/eco1_timing.tcl
+# gives the ECO's own cells other threshold flavours where the routed
+# database misses setup or hold.
 eco_final: $(ECO_RESULTS)/6_final.odb
 
 $(eval $(call stamp,eco_final,$(ECO_RESULTS)/6_1_fill.odb flow/config.mk flow/late.mk flow/layer_rc.tcl \
-  $(SDC_FILES) $(MODE_SCRIPTS)))
+  eco/eco1_timing.tcl $(SDC_FILES) $(MODE_SCRIPTS)))
 $(STAMPS)/eco_final: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_final.odb: private MODE_ORFS = $(ECO_ORFS)
@@ -112,7 +114,8 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_final
 	python3 eco/frozen_table.py $(ECO_DIR)/removed_cells.txt --out $(ECO_DIR)/smw_eco1_frozen.toml
 	cmp $(ECO_DIR)/smw_eco1_frozen.toml signoff/smw_eco1_frozen.toml || \
 	  { echo "the ECO removed other cells than signoff/smw_eco1_frozen.toml lists: renew it from $(ECO_DIR)"; exit 1; }
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	$(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/eco/eco1_timing.tcl ECO_START_CELLS=$(abspath $(ECO_DIR))/start_cells.txt \
+	  do-6_final.sdc do-6_report do-gds
 	$(call mode_timing,func,slow,6_final.odb,none,none,6_func_slow,$(abspath $(ECO_RESULTS))/6_final.spef)
 	$(call mode_timing,func,fast,6_final.odb,none,none,6_func_fast,$(abspath $(ECO_RESULTS))/6_final.spef)
 	$(call mode_timing,shift,slow,6_final.odb,none,none,6_shift_slow,$(abspath $(ECO_RESULTS))/6_final.spef)
