@@ -20,6 +20,7 @@ Own checks on the release database (run by `make signoff`): the SLVT share (7.64
 - Layout through global route, first placement of the patch: 2,198 cells added (1,351 cone cells, 708 tap buffers, 120 order flops stitched into their groups' chains, 19 buffers), 153 removed, none moved or resized; the patch's worst setup slack +20.1 ps on global-route estimates. On that database sign-off's equiv (the final netlist against the resynthesized patched RTL), gatesim (every bench run on the ECO's netlist), frozen, structure and crossings checks pass, as do the chain check (chains 3.4% apart, groups 0.2%) and the scan shift simulation through all 16 chains.
 - Detailed route: converged. A route of the whole design on the first placement of the patch was stopped at 127 violations after ten passes (3 h 35 min), every one in a 15 x 20 um box where that placement had filled the free sites around the hazard unit to 93.7% of a 10 um bin. The patch is now spread before legalization (at most 70% of a 5 um bin's row area, worst slack first): at global route the box reads 74.4% and the patch +20.5 ps. On that placement sign-off's frozen (2,186 cells added, 153 removed, none moved or resized, 973 nets with changed wires), equiv, structure, crossings and gatesim (every bench run on the ECO's netlist) checks pass, as do the chain check (chains 3.4% apart, groups 0.2%) and the scan shift simulation through all 16 chains. The release run's detailed route of this placement converged: 17,641, 2,031, 1,310, 7 and 0 violations in 2 h 12 min (release 1.1's own route: 17,045, 1,914, 1,046, 21, 0).
 - Timing of the routed ECO: its final stage read -21.8 ps of setup at SS on six of the patch's endpoints and -4.7 ps of hold at FF on two chain links between order flops, all in the patch. `eco/eco1_timing.tcl`, run as the final report's hook, gives the ECO's own cells other threshold flavours (51 to SLVT, 2 order flops to RVT, no start cell and no wire changed); in the release run's `make eco_final` the ECO's final database reads +0.7 ps of func setup at SS, +2.5 ps of hold at FF in both modes and +49.0 ps of shift setup (mode reports, `runs/eco1_release_order.rst`, picture `runs/eco1_final.png`).
+- Sign-off of the ECO's final database, in progress in the release run: slack (45 of 45 items), frozen, equiv, LVS, IR, routing, power, bench, coverage and the other checks that had finished passed in both runs; DRC, gatesim, mutants, goals, faults and the record had not finished.
 - Not yet finished: the whole `signoff/smw_eco1.toml` run with its record, the own checks on the ECO's database, the views from it, and the release run from a clean checkout. Release 1.2 is therefore not signed off, and release 1.1 remains the signed-off release.
 
 ## RTL freeze
