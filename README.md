@@ -6,22 +6,18 @@ SMW takes store vectors from the execute stage of a vector DSP core, merges them
 
 The picture is the routed design of release 1.1 (signal and clock wiring, supply grid hidden; drawn by `flow/layout_image.tcl`; the release's database gives the picture of run r11 byte for byte): the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left. The placed design of r05 over its placement density is `runs/smw_place.png`.
 
-**Status: release 1.1 (commit 8346384) is signed off: SIGNOFF PASS in a release run from a clean checkout.** A fresh clone of 8346384 with `build/` linked to an empty folder ran `make signoff` and then `signoff run signoff/smw.toml --release` (`runs/release_1.1.rst`): SIGNOFF PASS smw, 29 checks passed, none failed, the record check included. The flow took 5 h 3 min from an empty `build/` to the final database and repeated run r11's figures, from the tree stage's database (equal to the byte) to the router's passes and the final ECO. Every figure in the targets table below is release 1.1's unless its row names another run. Commits after 8346384 change the run time of the scan hooks (0d02617, whose floorplan and placement databases equal the release's to the byte), the records, the ECO of release 1.2, and the clock-path limit: commit 6553265 states the one limit of 55 ps in `constraints/smw_clock_limit.sdc`, which the flow's SDC sources and the own clock-slew check reads (the flow's SDC said 50 ps and the check read 55). Run r12 rebuilt the database from an empty `build/` on that commit and repeated release 1.1 (the same router passes, ECO log and layout picture, `runs/r12_clock_limit.rst`); its own checks pass, but its whole sign-off run was stopped after 17 passing checks for want of memory beside the ECO's route, so the signed-off figures remain release 1.1's.
+**Status: release 1.1 (commit 8346384) is the signed-off layout: SIGNOFF PASS in a release run from a clean checkout** (`runs/release_1.1.rst`, 29 checks). Its figures are in the targets table below. The release run of 1.2 (`runs/release_1.2.rst`) has made release 1.1's database again from an empty `build/` on commit e2b7703, under the one clock-path limit of 55 ps (commit 6553265), and its sign-off run of `signoff/smw.toml` gave SIGNOFF PASS with release 1.1's figures.
 
 - slack: func setup at SS +1.6 ps (-8.4 ps before the final ECO, which swapped one cell to SLVT and gave two core clock leaves a slower flavour), hold +5.0 ps at FF in both modes, +21.7 ps at SS, shift SS outputs +55.3 ps, removal +33.2 ps at SS and +14.1 ps at FF.
 - electrical: every signal pin within 0.32 ns at every corner (worst 0.298 ns at SS).
 - Passed as well: routing (five router passes to 0), DRC, LVS, IR (func 1.36% on VDD, 1.19% on VSS), rtl, equiv, gatesim, mutants, crossings, clocks (clock-pin slew 45.9 ps at TT, port registers within 23.0 ps and 32.6 ps of their means at SS), power (54.4 mW), sdc, goals and record.
+- Own checks (`make signoff`): the SLVT share (7.64%), hold-buffer area (3.70%), chain and group balance, floorplan (54.0% placed), the clock-slew check (every tree pin of both modes at SS, TT and FF against the one clock-path limit of 55 ps that `constraints/smw_clock_limit.sdc` states: worst 53.3 ps at SS, 48.3 ps at TT and 46.2 ps at FF, in the release run of 1.2), shift IR (VDD 0.299%, VSS 0.254% against 0.478% at 10.8 mW), the scan shift simulation through all 16 chains and the clock-tree report pass, and each check fails on its bad input. `make handoff` builds every view from the release database, and its view check passes and fails on its bad input.
 
-Own checks on the release database (run by `make signoff`): the SLVT share (7.64%), hold-buffer area (3.70%), chain and group balance, floorplan (54.0% placed), the clock-slew check (every clock tree pin in both modes at SS, TT and FF against the one clock-path limit, 55 ps, that `constraints/smw_clock_limit.sdc` states and the flow's SDC sources: worst 53.3 ps at SS, 48.3 ps at TT and 46.2 ps at FF in both modes, on release 1.1's database rebuilt at commit 6553265 as run r12, whose layout picture equals release 1.1's byte for byte), shift IR (VDD 0.299%, VSS 0.254% against 0.478% at 10.8 mW), the scan shift simulation through all 16 chains and the clock-tree report pass, and each check fails on its bad input. `make handoff` built every view from the release database, and the view check passes and fails on its bad input; the per-mode IR maps are `runs/r11_ir_*.png`, which the release's maps equal byte for byte, and the bump map equals `runs/r08_bumps.png`.
+**Release 1.2 is not signed off.** Release 1.1 breaks the release bound of the SMW interface ("Load-hazard port"): with four holds due behind one B and a decision in every cycle, the last release waited 19 cycles against 4 + 3 (finding P1 in `doc/design_review.rst`). Release 1.2 fixes it as a functional ECO on release 1.1's routed database (`runs/eco1_release_order.rst`): the RTL and bench changes are patches in `eco/`, `make eco_final` makes the ECO's database, and `signoff/smw_eco1.toml` judges it with the same locked limits, a frozen table against release 1.1's final database and its own goals. What stands:
 
-**Release 1.2 is in work and not signed off.** Release 1.1 breaks the release bound of the SMW interface ("Load-hazard port"): with four holds due behind one B and a decision in every cycle, the releases came 5 cycles apart and the last waited 19 cycles against 4 + 3 (finding P1 in `doc/design_review.rst`). Release 1.2 fixes it as a functional ECO on release 1.1's routed database (`runs/eco1_release_order.rst`): the RTL and bench changes are patches in `eco/`, `make eco_final` makes the ECO's database, and `signoff/smw_eco1.toml` judges it with the same locked limits, a frozen table against release 1.1's final database and its own goals. What stands (figures from the ECO runs of `runs/eco1_release_order.rst`, on release 1.1's build and on run r12's, which equals it):
-
-- RTL and bench (`signoff run signoff/smw_eco1.toml --only lock,design,bench,coverage,mutants,faults`): every run passes on the patched RTL, with every release of the new hazard_burst run at or within 4 + k (`bench_hazard_release_excess_cycles` 0), and the new runs fail on release 1.1's hazard unit; coverage and mutants pass (the one known survivor, as in release 1.1); the fault that withdraws the RTL patch fails the bench.
-- Layout through global route, first placement of the patch: 2,198 cells added (1,351 cone cells, 708 tap buffers, 120 order flops stitched into their groups' chains, 19 buffers), 153 removed, none moved or resized; the patch's worst setup slack +20.1 ps on global-route estimates. On that database sign-off's equiv (the final netlist against the resynthesized patched RTL), gatesim (every bench run on the ECO's netlist), frozen, structure and crossings checks pass, as do the chain check (chains 3.4% apart, groups 0.2%) and the scan shift simulation through all 16 chains.
-- Detailed route: converged. A route of the whole design on the first placement of the patch was stopped at 127 violations after ten passes (3 h 35 min), every one in a 15 x 20 um box where that placement had filled the free sites around the hazard unit to 93.7% of a 10 um bin. The patch is now spread before legalization (at most 70% of a 5 um bin's row area, worst slack first): at global route the box reads 74.4% and the patch +20.5 ps. On that placement sign-off's frozen (2,186 cells added, 153 removed, none moved or resized, 973 nets with changed wires), equiv, structure, crossings and gatesim (every bench run on the ECO's netlist) checks pass, as do the chain check (chains 3.4% apart, groups 0.2%) and the scan shift simulation through all 16 chains. The release run's detailed route of this placement converged: 17,641, 2,031, 1,310, 7 and 0 violations in 2 h 12 min (release 1.1's own route: 17,045, 1,914, 1,046, 21, 0).
-- Timing of the routed ECO: its final stage read -21.8 ps of setup at SS on six of the patch's endpoints and -4.7 ps of hold at FF on two chain links between order flops, all in the patch. `eco/eco1_timing.tcl`, run as the final report's hook, gives the ECO's own cells other threshold flavours (51 to SLVT, 2 order flops to RVT, no start cell and no wire changed); in the release run's `make eco_final` the ECO's final database reads +0.7 ps of func setup at SS, +2.5 ps of hold at FF in both modes and +49.0 ps of shift setup (mode reports, `runs/eco1_release_order.rst`, picture `runs/eco1_final.png`).
-- Sign-off of the ECO's final database, in progress in the release run: slack (45 of 45 items), frozen, equiv, LVS, IR, routing, power, bench, coverage and the other checks that had finished passed in both runs; DRC, gatesim, mutants, goals, faults and the record had not finished.
-- Not yet finished: the whole `signoff/smw_eco1.toml` run with its record, the own checks on the ECO's database, the views from it, and the release run from a clean checkout. Release 1.2 is therefore not signed off, and release 1.1 remains the signed-off release.
+- RTL and bench: in the release run (`runs/release_1.2.rst`), `signoff run signoff/smw_eco1.toml --only lock,design,bench,coverage,mutants,faults` passes design, bench (every run, `bench_hazard_release_excess_cycles` 0), coverage, mutants (the one known survivor) and faults (the fault that withdraws the RTL patch fails the bench); lock has nothing to compare in a clone. The new runs fail on release 1.1's hazard unit.
+- Layout, from an earlier release run whose build was lost with its machine (`runs/eco1_release_order.rst`): the patch (2,186 cells added, 153 removed, none moved or resized) routed with the whole design to 0 violations (17,641, 2,031, 1,310, 7, 0 in 2 h 12 min at 14 threads), and `eco/eco1_timing.tcl`, the final report's hook, gave the final database +0.7 ps of func setup at SS, +2.5 ps of hold at FF in both modes and +49.0 ps of shift setup (picture `runs/eco1_final.png`). Its sign-off runs were cut off with the session after 18 passing checks, slack (45 of 45) and frozen (11 of 11) among them.
+- The present release run, from an empty `build/` on e2b7703, has made release 1.1's database again (every figure release 1.1's) and the ECO's database up to global route. The ECO's detailed route, final stage, both sign-off runs, the own checks on the ECO's database, the hand-off views from it and the two `--release` runs are still to come, in the same clone and build.
 
 ## RTL freeze
 
@@ -52,7 +48,7 @@ The RTL is frozen at commit 3d7e0e2. A later RTL change needs a reason from a re
 | size | about 50,000 instances before scan (estimate) | 75,819 cells by sign-off's synthesis count (69,567 without buffers and ties) | release 1.1, signoff size | planned size corrected |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20; the survivor proved equivalent | release 1.1, signoff mutants; `make formal` | met |
 | clock groups | group means within the 30 ps skew allowance | core_clk 14.6 ps, fabric_clk 8.8 ps at SS | release 1.1 final database, `scripts/clock_report.tcl` | met |
-| clock-pin slew | 60 ps at TT; 55 ps at SS on every clock tree pin (specification, "Clock trees"), the clock-path limit of `constraints/smw_clock_limit.sdc` at every corner and mode | 45.9 ps at TT, no clock pin over; port registers within 23.0 ps of the core_clk mean (limit 47.2 ps) and 32.6 ps of the fabric_clk mean (limit 62.5 ps) at SS; every tree pin against 55 ps: 53.3 ps (SS), 48.3 ps (TT), 46.2 ps (FF), both modes | release 1.1, signoff clocks; own clock-slew check on run r12 | met |
+| clock-pin slew | 60 ps at TT; 55 ps at SS on every clock tree pin (specification, "Clock trees"), the clock-path limit of `constraints/smw_clock_limit.sdc` at every corner and mode | 45.9 ps at TT, no clock pin over; port registers within 23.0 ps of the core_clk mean (limit 47.2 ps) and 32.6 ps of the fabric_clk mean (limit 62.5 ps) at SS; every tree pin against 55 ps: 53.3 ps (SS), 48.3 ps (TT), 46.2 ps (FF), both modes | release 1.1, signoff clocks; own clock-slew check on release 1.1's database in the release run of 1.2 (`runs/release_1.2.rst`) | met |
 | signal slew | 0.32 ns at every corner | 0.298 ns at SS, 0.263 ns at TT, 0.272 ns at FF, no pin over | release 1.1, signoff electrical | met |
 | routing | no overflow, no router violation | no overflow; 0 router violations after five passes | release 1.1, signoff routing | met |
 | DRC, LVS | clean | sign-off DRC and LVS pass (metal traced to the cells' pins, macros as LEF black boxes) | release 1.1, signoff | met |
@@ -90,13 +86,13 @@ The own checks that `make signoff` runs through `scripts/open_item.sh` are the S
 `signoff/pending` is empty, and release 1.1 passed every sign-off check and every own check. What is still open:
 
 - Release 1.1 has a functional miss: the release bound of "Load-hazard port" fails when several holds fall due together while decisions take the response port (four IDs held on line 0x40 behind one B, IDs 4 to 15 announced one a cycle on other lines: releases at 13, 18, 23 and 28 cycles after the B against 9 to 12 with the port idle). Release 1.2 fixes it and is not signed off yet (see the status above).
-- A release run of 1.2 from an empty `build/` needs the flow (5 h 3 min for release 1.1, 5 h 50 min in run r12 on a shared machine), the ECO with a route of the whole design (over 2.5 h), and both sign-off runs: more than one session of this machine. It can only be made by a `make signoff` that is resumed in the same checkout and build after the session stops, which its content stamps allow.
+- A release run of 1.2 spans more than one session of this machine: 4 h 38 min from an empty `build/` to release 1.1's final database in the present run, about 2.5 h for the ECO's route and final stage, and about an hour for the sign-off runs. It is made by a `make signoff` that is resumed in the same clone and build, as its content stamps allow.
+- The ECO's own goal of at most 6,014 rerouted nets (`signoff/smw_eco1.toml`) was set for an incremental route of the patch and the nets on macro pins. The ECO's route now rewires the whole design on the kept global routes, since incremental routes stopped on DRT-1231. No sign-off run has yet given that figure on the ECO's final database, and it will exceed the bound if it counts every net whose wires changed.
+- The ECO's clock tree (120 order flops on 22 clock nets of the tree) has not been measured against 55 ps yet. A probe, not a check, that adds each leaf's change in estimated slew to release 1.1's extracted slew at SS puts the worst of those leaves at about 53 ps.
 - The review of the ECO's change left a bench weakness: the runs that announce a waiting ID again (E3) pass on the unit before that fix as well, since the response cycle that it lost is not seen at the ports in the cases built.
 - Release 1.1's frozen bench checks the rise of `res_ready` and `lhz_ready` after a reset against 16 core plus 2 fabric cycles (17.6 ns at the rated clocks), looser than the SMW interface's 8 core plus 6 fabric cycles ("Resets", 15.0 ns); release 1.2's bench checks the interface's bound (worst rise 11.92 ns in its runs, `runs/eco1_release_order.rst`). Release 1.1's bench runs only at the rated clocks. Release 1.2's bench was run by hand at nine legal clock pairs (`runs/bench_clock_pairs.rst`), which found the interface's reset window of the drain false at a slower core clock (finding C1, text corrected) and bench assumptions about the rated clocks (fixed in the bench); the sign-off's limit of 12 bench runs lets only two of those pairs into `signoff/smw_eco1.toml` (resets at 2.45/1.25 ns, mixed at 0.943/2.0 ns), so the rest of that matrix is not repeated by `make signoff`.
 - The flow's `write_sdc` orders the macro derates differently from run to run (`3_place.sdc` of two identical placements), so a stage that is made again changes the next stage's content stamp and sends make on through the flow, although the databases are equal to the byte.
-
 - The func setup margin at SS is +1.6 ps, reached only by the final ECO's threshold swaps (-8.4 ps before it). Any change to the RTL, the constraints or the flow must be taken through a whole run and its ECO again, and may land on either side of zero.
-- A whole run takes about six hours on this machine (release 1.1: 5 h 3 min from an empty `build/` to the final database, with the detailed route at 2 h 29 min at 12 threads, then 45 min of sign-off), so a release needs a session of its own, started at its beginning.
 - CI passed in 1,257 s (21 min) on commit c20bdde (1,722 s on 6920f25), against the aim of 20 minutes; most of it is the flow to the placed database.
 - The fakeregfile macros have typical-only timing views and enable-conditioned power written by a project script, so every figure that passes through them is an estimate, and they are black boxes in the GDS, DRC and LVS.
 
