@@ -6,13 +6,14 @@ load_design 5_eco_grt.odb 5_eco_start.sdc
 set block [ord::get_db_block]
 
 # WIRES
-# In an incremental route the router stopped twice with DRT-1231 (no access
-# point) on pins of nets that the ECO had not touched: line-macro pins in
-# its first pass, and after those nets were routed again, a scan-enable pin
-# of u_merge in its third pass, two hours in. Such a pin gets an access
-# point only when its net is routed from nothing. Every signal wire is
-# therefore taken off, and the router routes the whole design again on the
-# global routes that the database keeps, the patch's included.
+# In an incremental route of this database the router finds no access
+# point on some pins of nets that the ECO does not touch and that keep
+# their wires (line-macro pins, scan-enable pins), and stops with DRT-1231
+# when a pass rips such a net up; routed from nothing, those nets route.
+# Every signal wire is therefore taken off, and the router routes the
+# whole design again on the global routes that the database keeps, the
+# patch's included. Sign-off's nets_rerouted then counts far more nets than
+# the ECO's goal allows: a miss, listed in signoff/pending.
 set cleared 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {

@@ -54,3 +54,14 @@ What was not run
 ----------------
 
 The ECO's detailed route, its final stage with ``eco/eco1_timing.tcl``, the sign-off run of ``signoff/smw_eco1.toml`` with its record, the own checks on the ECO's database, the hand-off views from it and the two ``--release`` runs were not run in this session. The ECO's route needs about 2 h 12 min at 14 threads and about 35 GB, alone on the machine, and was not started, so that the session could end between runs. ``runs/signoff.csv`` holds no figures of smw_eco1 yet, so its record check can pass only after a run with ``--record`` on the ECO's final database.
+
+The machine was replaced before the next session, and this run's clone and build went with it, so none of the stages above is left to resume.
+
+The ECO's rerouted nets
+-----------------------
+
+A ``make signoff`` of a28b0fa from a clean checkout, on two other machines, failed on one item (its reports are not in this repository)::
+
+    smw_eco1:goals:nets_rerouted: 42199 (at most 6014)
+
+The goal bounds a route of the patch's nets and those on macro pins (7% of release 1.1's 85,913 nets). ``eco/eco1_route.tcl`` takes every signal wire off and routes the whole design again, since both incremental routes stopped with DRT-1231 on pins of nets that the ECO had not touched (``runs/eco1_release_order.rst``), and the wires of about half the nets then differ from release 1.1's. The goal is kept as it stands and the item is listed in ``signoff/pending`` with its figure, so the ECO's sign-off run gives SIGNOFF OPEN at best, and release 1.2 cannot pass ``--release`` while the item stands. No run since that change has been made here.

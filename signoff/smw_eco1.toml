@@ -141,8 +141,11 @@ max = 0
 
 # The patch's own bounds: no start cell moves or changes size, the removed
 # cells are the 153 of the frozen table, and the patch stays within 3% of
-# release 1.1's 85,098 cells. The rerouted nets are the patch's and those
-# on macro pins (2,455), within 7% of the 85,913 nets.
+# release 1.1's 85,098 cells. At most 7% of release 1.1's 85,913 nets are
+# rerouted: the bound of an ECO that routes only the patch's nets and those
+# on macro pins (2,455). The ECO's route takes every signal wire off
+# (eco/eco1_route.tcl), so this goal is missed; signoff/pending lists it
+# with its figure.
 [[goal]]
 figure = "cells_moved"
 max = 0
