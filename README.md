@@ -6,7 +6,7 @@ SMW takes store vectors from the execute stage of a vector DSP core, merges them
 
 The picture is the routed design of release 1.1 (signal and clock wiring, supply grid hidden; drawn by `flow/layout_image.tcl`; the release's database gives the picture of run r11 byte for byte): the FIFO macro column in the west, the three line-macro columns in the east, and the 20 x 20 um keep-out in the lower left. The placed design of r05 over its placement density is `runs/smw_place.png`.
 
-**Status: release 1.1 (commit 8346384) is the signed-off layout: SIGNOFF PASS in a release run from a clean checkout** (`runs/release_1.1.rst`, 29 checks). Its figures are in the targets table below. The release run of 1.2 (`runs/release_1.2.rst`) has made release 1.1's database again from an empty `build/` on commit e2b7703, under the one clock-path limit of 55 ps (commit 6553265), and its sign-off run of `signoff/smw.toml` gave SIGNOFF PASS with release 1.1's figures.
+**Status: release 1.1 (commit 8346384) is the signed-off layout: SIGNOFF PASS in a release run from a clean checkout** (`runs/release_1.1.rst`, 29 checks). Its figures are in the targets table below. The release run of 1.2 (`runs/release_1.2.rst`) has made release 1.1's database again from an empty `build/` on commit ff28975, under the one clock-path limit of 55 ps (commit 6553265), with release 1.1's figures; its sign-off run of `signoff/smw.toml` gave SIGNOFF PASS (28 checks, lock having nothing to compare in a clone) and every own check passed.
 
 - slack: func setup at SS +1.6 ps (-8.4 ps before the final ECO, which swapped one cell to SLVT and gave two core clock leaves a slower flavour), hold +5.0 ps at FF in both modes, +21.7 ps at SS, shift SS outputs +55.3 ps, removal +33.2 ps at SS and +14.1 ps at FF.
 - electrical: every signal pin within 0.32 ns at every corner (worst 0.298 ns at SS).
@@ -17,7 +17,7 @@ The picture is the routed design of release 1.1 (signal and clock wiring, supply
 
 - RTL and bench: in the release run (`runs/release_1.2.rst`), `signoff run signoff/smw_eco1.toml --only lock,design,bench,coverage,mutants,faults` passes design, bench (every run, `bench_hazard_release_excess_cycles` 0), coverage, mutants (the one known survivor) and faults (the fault that withdraws the RTL patch fails the bench); lock has nothing to compare in a clone. The new runs fail on release 1.1's hazard unit.
 - Layout, from an earlier release run whose build was lost with its machine (`runs/eco1_release_order.rst`): the patch (2,186 cells added, 153 removed, none moved or resized) routed with the whole design to 0 violations (17,641, 2,031, 1,310, 7, 0 in 2 h 12 min at 14 threads), and `eco/eco1_timing.tcl`, the final report's hook, gave the final database +0.7 ps of func setup at SS, +2.5 ps of hold at FF in both modes and +49.0 ps of shift setup (picture `runs/eco1_final.png`). Its sign-off runs were cut off with the session after 18 passing checks, slack (45 of 45) and frozen (11 of 11) among them.
-- The release run of 1.2 in `runs/release_1.2.rst` made release 1.1's database again from an empty `build/` on e2b7703 (every figure release 1.1's, SIGNOFF PASS smw) and the ECO's database up to global route; its build was lost with its machine before the ECO's detailed route. A `make signoff` of a28b0fa from a clean checkout, on two other machines whose reports are not in this repository, failed on one item: the ECO's own goal `nets_rerouted`, 42,199 nets against at most 6,014 (see "What is open"). That item is now listed in `signoff/pending`, so the ECO's sign-off run can give SIGNOFF OPEN at best and release 1.2's `--release` run, which allows no open item, cannot pass.
+- The release run of 1.2 (`runs/release_1.2.rst`, a clone of ff28975 with an empty `build/`) has made release 1.1's database and the ECO's database up to global route, with the figures of the earlier runs. The ECO's detailed route and every later stage are still to run: the ECO's final database, its sign-off run, its own checks (the clock-slew check of its tree among them) and the hand-off views from it. A `make signoff` of a28b0fa from a clean checkout, on two other machines whose reports are not in this repository, failed on one item: the ECO's own goal `nets_rerouted`, 42,199 nets against at most 6,014 (see "What is open"). That item is listed in `signoff/pending`, so the ECO's sign-off run can give SIGNOFF OPEN at best and release 1.2's `--release` run, which allows no open item, cannot pass.
 
 ## RTL freeze
 
@@ -87,7 +87,7 @@ The own checks that `make signoff` runs through `scripts/open_item.sh` are the S
 
 - Release 1.1 has a functional miss: the release bound of "Load-hazard port" fails when several holds fall due together while decisions take the response port (four IDs held on line 0x40 behind one B, IDs 4 to 15 announced one a cycle on other lines: releases at 13, 18, 23 and 28 cycles after the B against 9 to 12 with the port idle). Release 1.2 fixes it and is not signed off (see the status above).
 - Missed: the ECO's own goal of at most 6,014 rerouted nets (`signoff/smw_eco1.toml`; 7% of release 1.1's 85,913 nets, the bound of a route of the patch's nets and those on macro pins). `make signoff` at a28b0fa measured 42,199 (sign-off's `nets_rerouted`), and `signoff/pending` lists it with that figure. What limits it is the router: two incremental detailed routes, one of the patch's nets alone and one that also routed every macro-pin net again, stopped with DRT-1231 (no access point) on pins of nets that the ECO had not touched and that kept their wires (`runs/eco1_release_order.rst`), so `eco/eco1_route.tcl` takes every signal wire off and routes the whole design again on the kept global routes, which changes the wires of about half the nets. The goal is not eased; release 1.2 cannot pass a `--release` run while it stands.
-- A release run of 1.2 spans more than one session of this machine: 4 h 38 min from an empty `build/` to release 1.1's final database, about 2.5 h for the ECO's route and final stage, and about an hour for the sign-off runs. It is made by a `make signoff` that is resumed in the same clone and build, as its content stamps allow; the machine has twice been replaced between sessions, taking the build with it.
+- A release run of 1.2 spans more than one session of this machine: about 4 h 45 min from an empty `build/` to release 1.1's final database and the ECO's global route, about 2.5 h for the ECO's detailed route and final stage, and about two hours for the sign-off runs, own checks and hand-off views. It is made by a `make signoff` that is resumed in the same clone and build, as its content stamps allow; the machine has twice been replaced between sessions, taking the build with it. The run of ff28975 stands at the ECO's global route (`runs/release_1.2.rst`).
 - The ECO's clock tree (120 order flops on 22 clock nets of the tree) has not been measured against 55 ps in a run whose figures are in this repository. A probe, not a check, that adds each leaf's change in estimated slew to release 1.1's extracted slew at SS puts the worst of those leaves at about 53 ps.
 - The review of the ECO's change left a bench weakness: the runs that announce a waiting ID again (E3) pass on the unit before that fix as well, since the response cycle that it lost is not seen at the ports in the cases built.
 - Release 1.1's frozen bench checks the rise of `res_ready` and `lhz_ready` after a reset against 16 core plus 2 fabric cycles (17.6 ns at the rated clocks), looser than the SMW interface's 8 core plus 6 fabric cycles ("Resets", 15.0 ns); release 1.2's bench checks the interface's bound (worst rise 11.92 ns in its runs, `runs/eco1_release_order.rst`). Release 1.1's bench runs only at the rated clocks. Release 1.2's bench was run by hand at nine legal clock pairs (`runs/bench_clock_pairs.rst`), which found the interface's reset window of the drain false at a slower core clock (finding C1, text corrected) and bench assumptions about the rated clocks (fixed in the bench); the sign-off's limit of 12 bench runs lets only two of those pairs into `signoff/smw_eco1.toml` (resets at 2.45/1.25 ns, mixed at 0.943/2.0 ns), so the rest of that matrix is not repeated by `make signoff`.

@@ -47,6 +47,7 @@ Every run below was made with the flow at 8 threads. From r08 on, the timing fig
 | eco1 | r12's database; eco/eco1.tcl and eco/eco1_route.tcl of 0805011 | route of the whole design at 14 threads, stopped after 3 h 35 min in its eleventh pass | | | | | | 30,099, 4,047, 2,927, 528, 291, 196, 159, 139, 137, 127 router violations, all in the patch's box (x 95 to 110, y 170 to 190 um, filled to 93.7%) | | | eco1_release_order.rst |
 | eco1 | r12's database; eco/eco1.tcl with the spread placement (slack order) | placement, repair and global route of the patch | +20.5 (the patch's endpoints, global-route estimate) | 0 | | | | patch box filled to 74.4%; not routed in detail | | | eco1_release_order.rst |
 | release 1.2 run (build lost with its machine before the ECO's detailed route) | e2b7703, fresh clone, empty `build/` | release 1.1's final database and its whole sign-off run (SIGNOFF PASS smw, 28 checks); the ECO through global route | +1.6 (func SS; -8.4 before the ECO) | 0 | within the func figure | +5.0 (func and shift FF) | 0 | 0 router violations (26,850, 2,647, 1,415, 21, 0); sign-off DRC and LVS pass | 85,098 | 12,653 | release_1.2.rst |
+| release 1.2 run, in progress | ff28975, fresh clone, empty `build/` | release 1.1's final database, its whole sign-off run (SIGNOFF PASS smw, 28 checks) and own checks; the ECO through global route | +1.6 (func SS; -8.4 before the ECO) | 0 | within the func figure | +5.0 (func and shift FF) | 0 | 0 router violations (26,850, 2,647, 1,415, 21, 0); sign-off DRC and LVS pass | 85,098 | 12,653 | release_1.2.rst |
 
 Scan-group balance before and after commit b56983e is in r02_scan_groups.rst.
 The release 1.2 bench at nine legal clock pairs, run by hand, is in bench_clock_pairs.rst.
